@@ -1,0 +1,150 @@
+==========================
+Verona-LLRF design review
+==========================
+
+The plan was reviewed against the requirements alone before design work started. Every finding below was
+shown with a concrete failing case, and its fix is part of the Verona-LLRF design and plan and the
+Verona-LLRF interface. R12 to R16 came from a second pass over the refined design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - High
+     - A single held event code with one toggle can change again within one ``clk_evt`` period, which is
+       shorter than a ``clk_dsp`` period. A fault on the cycle after another event is lost or taken as
+       the wrong code.
+     - Decode the used codes on ``clk_evt`` and cross each on its own path, the fault as a held request
+       and the turn marker as a toggle with an overrun flag.
+     - ``test=events``: an unrelated event, a marker and a fault on three consecutive ``clk_evt`` cycles,
+       repeated at phase steps across the beat of the two clocks
+   * - R2
+     - High
+     - After an odd number of events, ``rst_dsp_n`` alone clears the receiving side of a toggle while the
+       sending side stays set, so a fault that never happened freezes the capture. ``rst_evt_n`` alone
+       does the mirror image.
+     - Clear both ends of every crossing on either domain's reset, each end synchronously in its own
+       clock.
+     - ``test=resets``: each reset alone after odd and even event counts, in mid-traffic, and one event
+       in the first cycle after each release
+   * - R3
+     - High
+     - If the polar loop compares the klystron with the corrected drive, a klystron gain error gives the
+       same error whatever the correction, and the integrators run away. If learning takes the full
+       stage-6 sum, the table learns from itself and grows without limit.
+     - The polar reference is the uncorrected drive of stage 6 behind a programmable delay. Learning
+       takes the PI output only.
+     - ``model/test_model.py``, ``test=polar``: a klystron of 0.9 at +10 degrees with 60 samples of delay
+       settles at 1.11 and -10 degrees. ``test=learning``: with a PI output of zero the tables stay
+       unchanged
+   * - R4
+     - High
+     - With RF off the CORDIC vectors noise, the phase error walks at random, and a stored correction
+       near 180 degrees makes the loop positive feedback at turn-on.
+     - Hold the polar integrators below an amplitude threshold, limit the correction, start it at unity
+       and size the CORDIC for its gain of 1.647.
+     - ``test=polar``: zero drive with noise on the klystron input, then a setpoint step. A full-scale
+       vector through the CORDIC in ``model/test_model.py``
+   * - R5
+     - High
+     - ``rst_apb_n`` alone, while a commit waits for the turn boundary, clears the staged registers before
+       the shadow load. Zero gains, or a half-cleared turn length, load without a commit.
+     - Clear staged registers only while both resets are asserted, load the shadows as one set, and
+       clamp the turn length on the ``clk_dsp`` side.
+     - ``test=resets``: ``rst_apb_n`` at every ``clk_dsp`` offset around the boundary, with a staged
+       change from 480 to 512
+   * - R6
+     - High
+     - The macros' supply pins are Metal4 stripes. On the two rotated histories they run east-west,
+       parallel to the Metal5 straps, which cross none of them, so both macros are unpowered.
+     - Join the rotated macros' stripes to the vertical TopMetal1 straps by stacked vias. Metal5 straps
+       only over the four unrotated macros.
+     - ``make floorplan`` with ``scripts/check_floorplan.tcl`` (orientations), ``make pdn``
+       (``check_power_grid``, no unconnected macro pin), static drop and LVS in
+       ``signoff run signoff/llrf.toml``
+   * - R7
+     - Medium
+     - Nine register stages give nine cycles from port to port, not eight, so four added stages would
+       exceed the limit of 12.
+     - Count the latency as nine cycles and allow at most three added registers.
+     - ``test=latency``: an impulse with comb, feedforward and polar loop off, ``FIGURE latency_cycles``
+   * - R8
+     - Medium
+     - The comb average is stored in 16 bits. With a weight of 1/16 and a constant input of 7 LSB the
+       update rounds to zero every turn and the average stays at 0.
+     - Add LFSR dither below the LSB before the average is stored.
+     - ``test=comb_dither`` and ``model/test_model.py``: the mean drive over a turn after 20 turns is
+       within 1 LSB of 7
+   * - R9
+     - Medium
+     - Re-aligning on every turn marker slips the count by one whenever the crossing latency changes by
+       a cycle, so a position repeats or is skipped and every table entry moves by one bunch.
+     - Align once after an arm command, then wrap. Compare later markers and report an offset above one
+       cycle.
+     - ``test=align``: ``clk_evt`` off nominal so that the marker phase crosses ``clk_dsp`` edges
+   * - R10
+     - Medium
+     - A count jump equal to a macro's read-to-write distance makes both ports address one word in one
+       cycle. The macro has no conflict handling and the feedforward accumulator keeps the error.
+     - An alignment that changes the count starts a clear sweep, which stops all data-path access to
+       the two-port macros. The wrapper asserts on any same-word access.
+     - ``test=align``: markers early and late by 1 to depth + 1 cycles and by a whole turn, with the
+       wrapper assertion enabled
+   * - R11
+     - Medium
+     - In ``shift`` all three trees carry ``scan_clk``, and a staged register clocked early feeds a shadow
+       register clocked late. Hold fails on several hundred crossing paths that the scan enable makes
+       false.
+     - Define the three trees as generated clocks of ``scan_clk``, keep every chain within one tree, and
+       bound the paths between trees like functional crossings, with no hold check.
+     - ``signoff run signoff/llrf.toml``, timing in mode ``shift`` at both corners
+   * - R12
+     - High
+     - Learning without delay compensation corrects each entry from a response that belongs to another
+       sample. Near revolution harmonics where the loop delay is half a cycle, the update has the wrong
+       sign and the table diverges.
+     - Update entry ``(p - Lf) mod len`` from the PI output of the sample at p, with Lf set to the loop
+       delay.
+     - ``model/test_model.py``, ``test=learning``: with a plant delay and Lf equal to it, the error falls
+       turn by turn
+   * - R13
+     - High
+     - ``rst_apb_n`` alone, cleared asynchronously into the ``clk_dsp`` end of the commit crossing, can
+       land in the middle of a shadow load and tear it.
+     - Synchronize the assertion of every foreign reset into the receiving clock, and never clear staged
+       registers on ``rst_apb_n`` alone.
+     - ``test=resets``: ``rst_apb_n`` at each ``clk_dsp`` offset around a commit boundary, the shadows
+       hold one whole set
+   * - R14
+     - Medium
+     - ``rst_dsp_n`` alone while a readback waits leaves the acknowledge low forever, so the APB bus
+       hangs. A pending commit is silently lost.
+     - Complete the waiting access once with PSLVERR, refuse readbacks and commits while the APB side
+       sees the reset, and report the cancelled commit in ``COMMIT``.
+     - ``test=resets``: a ``rst_dsp_n`` pulse while ``apb_pready`` is low. ``test=apb`` for the error
+       cases
+   * - R15
+     - Medium
+     - Full scan has no legal capture cycle. ``test_mode`` may change only in reset, yet capture needs
+       the resets inactive, and a scanned reset synchronizer can reset its domain during test.
+     - Allow ``test_mode`` to change with all clocks stopped low, capture in ``func`` one clock at a
+       time, and bypass the reset synchronizers in ``test_mode``.
+     - ``scripts/scan_shift_sim.sh`` through every chain, ``scripts/reset_xcheck.sh``
+   * - R16
+     - Medium
+     - An alignment that changes the count leaves every stored comb and feedforward entry at its old
+       position, so the corrections act on the wrong bunches.
+     - Start a clear sweep at an alignment that changes the count and at a change of turn length.
+     - ``test=align``: learn a table, arm with a marker at count 200, the feedforward term is zero
+       through the sweep and the table restarts from zero
+
+Note that none of the tests and runs in the last column has been run yet. ``test=workload`` and
+``test=saturation`` cover no finding of their own and check the data path bit for bit against the model,
+and ``test=capture`` covers the freeze and readback that R1 and R14 rely on. ``scripts/check_schedule.py``
+checks the skew schedule against the routed arrivals.

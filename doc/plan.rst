@@ -1,0 +1,1030 @@
+=============================
+Verona-LLRF design and plan
+=============================
+
+Design
+======
+
+Verona-LLRF is the feedback core of the RF station controller. It sits between the IQ detector and the
+klystron DAC interface and runs at one sample per ``clk_dsp`` cycle (120 MHz, locked to RF). You feed it
+three calibrated IQ streams (cavity probe 1, cavity probe 2 and the klystron output), and it returns one
+16-bit IQ drive sample per cycle, 480 samples per turn by default and up to 512.
+
+The drive is built from four terms:
+
+* a proportional-integral (PI) loop with complex gain on the error between the setpoint and the vector
+  sum of the two probes,
+* a one-turn comb correction, which filters the error of the previous turn with a short FIR and averages
+  it over turns,
+* a feedforward correction per sample position, learned from the PI output in the previous turns,
+* a complex correction from a slow polar loop, which compares the klystron output with the drive that
+  caused it and removes the klystron's gain and phase error.
+
+The block is one flat level, ``llrf``, with six SRAM macros. Four two-port macros hold the comb histories
+and the feedforward tables, and two single-port macros hold one turn of capture data each, frozen by a
+fault event and read over APB. Configuration is written over APB into staged registers and moved into
+shadow registers in ``clk_dsp`` at a turn boundary, so a set of settings always changes as a whole.
+
+The ports, the register map and every transfer protocol are specified in the Verona-LLRF interface
+specification. This document gives the arithmetic, the pipeline, the memories, the clocking and the
+physical plan.
+
+Data flow
+=========
+
+A sample enters on ``probe_*`` at the west edge, is registered next to its pins, and moves east through
+one pipeline to ``drive_*`` at the east edge. The error stage forms the vector sum and the error, the PI
+stages turn it into the proportional and integral terms, and the sum stage adds the comb and feedforward
+terms. The output stages apply the polar correction and the drive limit.
+
+The comb and feedforward units read their memories ahead of the sample that they correct, so their own
+depth adds nothing to the latency. The comb unit writes each error into the error history and reads it
+again one turn later. The feedforward unit updates its tables from the PI output of stage 6. The polar
+unit taps the uncorrected drive of stage 6 and the klystron input of stage 1 and updates the correction
+once per decimation period. The capture unit records stage-2 and stage-9 data of every sample.
+
+Notation
+========
+
+All data are two's complement unless called unsigned. ``>>>`` is an arithmetic right shift, which rounds
+towards minus infinity. ``sat16(x)`` clamps to [-32768, 32767] and ``satN`` to the range of N-bit two's
+complement. ``clamp(x, lo, hi)`` limits x to [lo, hi]. ``{a, b}`` places a in the upper bits. ``wrap16(x)``
+is x modulo 2\ :sup:`16` read as a signed 16-bit value. Cycle and edge numbers count rising edges of
+``clk_dsp`` from cycle 0, which is defined in section Resets. Sample n is the one sampled on ``probe_*``
+at edge n.
+
+Number formats
+==============
+
+Every gain and coefficient is a 16-bit field. The format names the fraction bits that the
+equations below assume.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Quantity
+     - Format
+     - Bits
+   * - Probe and drive samples, error, setpoint
+     - Q1.15
+     - Signed, 15 fraction bits, full scale 1.0
+   * - Proportional gain kp
+     - Q4.11
+     - Signed, 11 fraction bits, range -16 to +16
+   * - Integral gain ki, learning gain l
+     - Q0.15
+     - Signed, 15 fraction bits
+   * - Comb gain g
+     - Q2.13
+     - Signed, 13 fraction bits, -8192 is -1.0
+   * - Comb coefficients c\ :sub:`j`
+     - Q1.15
+     - Signed, 15 fraction bits
+   * - Polar correction c
+     - Q2.14
+     - Signed, 14 fraction bits, unity is 16384
+   * - Polar amplitude limits
+     - Q2.14
+     - Unsigned, 14 fraction bits
+   * - Drive limit lim
+     -
+     - Unsigned, 15 bits
+   * - Polar gains ka, kph, threshold thr
+     -
+     - Unsigned, 16 bits
+   * - Angles (CORDIC, phase limit plim)
+     - Binary angle
+     - 65536 is a full circle
+   * - Feedforward table entries
+     -
+     - Signed, 32 bits, the term is the upper 16
+
+Units
+=====
+
+Input and error
+---------------
+
+Stage 1 registers ``probe_valid``, the six probe components and the position P(n) of the sample. Stage 2
+forms the vector sum and the error. The error of an invalid sample is zero.
+
+::
+
+    vsum_i = (cav1_i + cav2_i) >>> 1            17-bit sum, 16-bit result
+    vsum_q = (cav1_q + cav2_q) >>> 1
+    err_i  = valid ? sat16(setpoint_i - vsum_i) : 0
+    err_q  = valid ? sat16(setpoint_q - vsum_q) : 0
+
+The klystron components and the valid bit travel along the pipeline with their sample.
+
+Proportional-integral loop
+--------------------------
+
+Stage 3 forms eight 32-bit products, stage 4 combines them, and stage 5 holds the integrator. The
+integrator's accumulate and saturate take exactly one cycle, because the approved loop gain depends on it.
+
+::
+
+    stage 3   kp_i*err_i   kp_q*err_q   kp_i*err_q   kp_q*err_i
+              ki_i*err_i   ki_q*err_q   ki_i*err_q   ki_q*err_i
+
+    stage 4   p_i   = sat16((kp_i*err_i - kp_q*err_q) >>> 11)
+              p_q   = sat16((kp_i*err_q + kp_q*err_i) >>> 11)
+              inc_i = (ki_i*err_i - ki_q*err_q) >>> 7              26 bits
+              inc_q = (ki_i*err_q + ki_q*err_i) >>> 7
+
+    stage 5   pi_enable = 1:   acc = sat24(acc + inc)    s5_p = p
+              pi_enable = 0:   acc = 0                   s5_p = 0
+              I = acc >>> 8                                         16 bits
+
+Each line applies to both components.
+
+Sum and output
+--------------
+
+Stage 6 adds the four terms. The sum of the proportional and integral terms alone is kept as the
+learning input of the feedforward unit. Stages 7 and 8 apply the polar correction c and the drive limit,
+and stage 9 is the output register.
+
+::
+
+    stage 6   u6     = sat16(s5_p + I + comb_term + ff_term)        18-bit sum
+              pi_out = sat16(s5_p + I)
+
+    stage 7   c_i*u6_i   c_q*u6_q   c_i*u6_q   c_q*u6_i             32 bits each
+
+    stage 8   d_i = clamp(sat16((c_i*u6_i - c_q*u6_q) >>> 14), -lim, lim)
+              d_q = clamp(sat16((c_i*u6_q + c_q*u6_i) >>> 14), -lim, lim)
+
+    stage 9   drive_i = d_i    drive_q = d_q    drive_valid = valid of the sample
+
+Comb filter
+-----------
+
+The comb unit has ``COMB_TAPS`` = T taps (3 to 5, set to 4). The error of sample n, ``{err_i, err_q}``,
+is written into the error history at address P(n). For sample n at position p the unit computes, for
+each component:
+
+::
+
+    h_j   = e_hist[(p + D - j) mod len]          j = 0 .. T-1
+    acc   = sum over j of c_j * h_j               35 bits
+    fir   = sat16(acc >>> 15)
+    y_old = y_hist[p]
+    y_new = sat16(y_old + ((((fir - y_old) << (16 - w)) + dith) >>> 16))
+    y_hist[p] = y_new
+    comb_term_i = sat16((g_i*y_i - g_q*y_q) >>> 13)
+    comb_term_q = sat16((g_i*y_q + g_q*y_i) >>> 13)      with y = y_new
+
+Here h\ :sub:`j` is the entry as written one turn earlier, that is the error of sample n - len + D - j, or 0
+if that write has not happened since the last clear sweep. y_old is the average written for sample
+n - len, or 0 in the same case. D is the comb delay (0 to 127), which compensates the loop delay, and w is
+the averaging weight exponent, taken as min(weight, 8). The comb term is zero while ``comb_enable`` is
+clear, but the history and the average are kept up to date either way. Coefficients above c\ :sub:`T-1`
+have no effect.
+
+The average is stored in 16 bits, so a plain rounding would stop it from moving whenever
+``|fir - y_old|`` is below 2\ :sup:`w` LSB. To avoid this, a dither value is added below the LSB before the
+shift. The dither comes from a 16-bit Fibonacci LFSR with L(0) = 16'hACE1 at cycle 0 and
+
+::
+
+    L(c+1) = {L(c)[14:0], L(c)[15] ^ L(c)[13] ^ L(c)[12] ^ L(c)[10]}
+
+Sample n uses ``dith_i = L(n)`` and ``dith_q = {L(n)[7:0], L(n)[15:8]}``, both unsigned. The RTL may run
+the LFSR ahead of or behind its pipeline as long as this mapping holds.
+
+Feedforward
+-----------
+
+The feedforward tables T\ :sub:`i` and T\ :sub:`q` hold one 32-bit signed accumulator per position.
+For sample n at position p the term is ``(T_i[p] >>> 16, T_q[p] >>> 16)`` while ``ff_enable`` is set and
+zero otherwise. The entry is read on port A ahead of use and is the value last written before that read.
+
+Learning uses the PI output of stage 6 without the comb and feedforward terms, so that the table cannot
+learn from itself. A learning delay Lf (0 to 127) compensates the loop delay, so that an entry is
+corrected from the response that it caused Lf samples later. Set Lf to the loop delay in samples, that
+is the nine cycles inside the block plus the delay of the plant.
+
+While ``ff_learn`` is set and no clear sweep runs, a sample m with valid set at position p\ :sub:`m`
+updates entry ``q = (p_m - Lf) mod len`` when bit 0 of p\ :sub:`m` equals ``turn_parity`` (the parity in
+effect when sample m is in stage 1):
+
+::
+
+    T_i[q] = sat32(T_i[q] + 2 * (l_i * u_i - l_q * u_q))
+    T_q[q] = sat32(T_q[q] + 2 * (l_i * u_q + l_q * u_i))         u = pi_out of sample m
+
+Each turn therefore updates half of the entries, and every entry is updated once in two turns. The
+reason is port B of each table, which must carry one read and one write per update while port A serves
+the use read every cycle. Port B reads in cycles of one parity and writes in cycles of the other. Within
+a turn the updating samples are two cycles apart. Where ``turn_parity`` changes from 1 to 0, the samples
+at positions len - 1 and 0 both update and arrive in consecutive cycles, so the update pipeline must be
+able to hold one update for up to two cycles. The update of an entry always completes before that
+entry's next use read and before its next update.
+
+Polar loop
+----------
+
+The polar unit compares the decimated uncorrected drive with the decimated klystron output, delayed so
+that both windows cover the same samples. Decimation period j covers cycles [512j, 512j + 512).
+
+::
+
+    a_d = (sum of u6 over the 256 samples whose stage-6 edge is in [512j, 512j + 256)) >>> 8
+    a_k = (sum of kly over the 256 samples whose stage-1 edge is in [512j + Dp, 512j + Dp + 256)) >>> 8
+
+    (mag_d, ph_d) = vectoring(a_d)
+    (mag_k, ph_k) = vectoring(a_k)
+
+    if polar_enable and (mag_d >>> 2) >= thr and (mag_k >>> 2) >= thr:
+        amp_acc = clamp(amp_acc + (((mag_d - mag_k) * ka) >>> 16), amp_min << 8, amp_max << 8)
+        ph_acc  = clamp(ph_acc + ((wrap16(ph_d - ph_k) * kph) >>> 16), -(plim << 8), plim << 8)
+        polar_hold = 0
+    else:
+        polar_hold = 1                        integrators unchanged
+
+    a_c = amp_acc >>> 8
+    phi = ph_acc >>> 8
+    (c_i, c_q) = rotation(a_c, phi)
+
+Dp is the polar loop delay (0 to 127). Set it to the plant delay in samples plus 4, which covers stages
+7 to 9 and the DAC edge. amp_acc is 24 bits unsigned and ph_acc 24 bits signed. Stage 7 uses the new
+correction from edge 512(j + 1) on. While ``polar_enable`` is clear, and after reset, amp_acc is
+16384 << 8, ph_acc is 0 and the correction is (16384, 0) from the next period edge on. The threshold holds
+the integrators when RF is off, and the limits keep a stale correction from turning the loop into positive
+feedback.
+
+CORDIC
+------
+
+One iterative CORDIC, ``u_cordic``, performs the two vectoring operations and the rotation of each
+decimation period one after another, one iteration per cycle. x and y are 20 bits, z is a 16-bit binary
+angle, and the arctangent table is
+
+::
+
+    ATAN = 8192 4836 2555 1297 651 326 163 81 41 20 10 5 3 1 1 0
+
+The operations are defined as follows.
+
+::
+
+    vectoring(vi, vq):                   vi, vq signed 16 bits
+        x = vi << 2;  y = vq << 2;  z = 0
+        if x < 0 and y >= 0:  (x, y, z) = (y, -x, 16384)
+        if x < 0 and y < 0:   (x, y, z) = (-y, x, -16384)
+        for i in 0 .. 15:
+            if y >= 0:  (x, y, z) = (x + (y >>> i), y - (x >>> i), z + ATAN[i])
+            else:       (x, y, z) = (x - (y >>> i), y + (x >>> i), z - ATAN[i])
+        return x, wrap16(z)              x is the magnitude times 4 * 1.6468
+
+    rotation(a, phi):                    a unsigned Q2.14, phi signed 16 bits
+        x = (a * 39797) >>> 14;  y = 0;  z = phi
+        if z > 16384:   (x, y, z) = (-y, x, z - 16384)
+        if z < -16384:  (x, y, z) = (y, -x, z + 16384)
+        for i in 0 .. 15:
+            if z >= 0:  (x, y, z) = (x - (y >>> i), y + (x >>> i), z - ATAN[i])
+            else:       (x, y, z) = (x + (y >>> i), y - (x >>> i), z + ATAN[i])
+        return sat16(x >>> 2), sat16(y >>> 2)
+
+Both pre-rotation tests of an operation use the values before either is applied. The constant 39797 is
+4 / 1.6468 in Q2.14, so the rotation returns the amplitude a without the CORDIC gain.
+
+Turn counter
+------------
+
+The turn length in effect, len, is the ``TURN_LENGTH`` shadow clamped to [256, 512] with bit 0 cleared,
+so 481 becomes 480, 255 becomes 256 and 601 becomes 512. It is always even, which the parity schedule of
+the feedforward tables needs.
+
+The position counter starts at P(0) = 0 and then counts P(n + 1) = P(n) + 1, wrapping to 0 when
+P(n) + 1 = len. A turn boundary is every edge at which the sample entering stage 1 gets position 0,
+whether by wrapping or by alignment. ``turn_parity`` starts at 0 and toggles at every boundary.
+
+The counter is aligned once to the ring's turn marker. An arm command, applied at a commit, sets
+``armed``. The first turn marker detected in ``clk_dsp`` while armed aligns the counter. If it is detected
+at edge e, the sample entering stage 1 at edge e + 1 gets position 0, ``armed`` clears and ``aligned``
+sets. If free running would have given that sample another position, the count has changed and a clear
+sweep starts. After that the counter only wraps, because ``clk_dsp`` is locked to RF, and a re-alignment
+needs a new arm command. Re-aligning on every marker would slip the count by one whenever the crossing
+latency changed by a cycle.
+
+While aligned and not armed, each marker is compared instead. The offset is the position that free
+running gives the sample entering stage 1 at edge e + 1, as a signed value in (-len/2, len/2]. It is shown
+in ``TURN_OFFSET``, and an offset with magnitude above 1 sets the sticky ``offset_error`` flag. Markers
+that arrive before the first alignment are ignored.
+
+Capture
+-------
+
+The capture unit writes one 64-bit word per sample into each buffer at address P(n), whether the sample
+is valid or not:
+
+* buffer 0 gets ``{vsum_i, vsum_q, err_i, err_q}`` in the cycle after stage 2,
+* buffer 1 gets ``{drive_i, drive_q, kly_i, kly_q}`` in the cycle after stage 9, with the klystron input
+  of the same sample.
+
+A fault event detected in ``clk_dsp`` stops all writes from that edge on and sets ``frozen``.
+``CAPTURE_LAST`` then gives the last address written in each buffer, which locates the fault in the
+buffer. A later fault while frozen has no effect. A capture rearm command, applied at a commit, clears
+``frozen`` and writing resumes. While frozen, the single port of each buffer is free for APB reads.
+
+Events
+------
+
+``evt_strobe`` and ``evt_code`` are registered on ``clk_evt``, and the codes that the block uses are
+decoded there. Every other code is dropped. Each decoded event crosses into ``clk_dsp`` on its own path,
+so events on consecutive ``clk_evt`` cycles are each handled. The fault crosses as a held request.
+A fault that arrives while the request is busy is kept in one pending flag and sent after it, which is
+enough because the freeze is idempotent. The turn marker crosses as a toggle with an acknowledge toggle
+back. A marker that arrives before the previous one is acknowledged is dropped and sets the sticky
+``marker_overrun`` flag.
+
+Configuration
+-------------
+
+Staged registers live in ``clk_apb`` and shadow registers in ``clk_dsp``. A commit request is held until
+the first turn boundary after ``clk_dsp`` sees it. At that boundary edge b every shadow register loads
+from its staged register, and the arm and rearm commands act. A register that loads at edge e computes
+with the shadow values as they stand just before e, so registers that load at b + 1 and later use the
+new set. The sample that enters stage 1 at b, at position 0, is the first to see the new set in every
+stage. Samples already in the pipeline see the new values only in the stages that they reach after b.
+
+A change of the turn length in effect at a boundary starts a clear sweep at that boundary.
+
+Pipeline and latency
+====================
+
+The stage k register of sample n loads at edge n + k - 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 20 50
+
+   * - Stage
+     - Unit
+     - Edge
+     - Registers
+   * - 1
+     - ``llrf_input``
+     - n
+     - Probe bus, valid, position P(n)
+   * - 2
+     - ``llrf_error``
+     - n + 1
+     - Vector sum, error, klystron, valid
+   * - 3
+     - ``llrf_pi``
+     - n + 2
+     - Eight gain products
+   * - 4
+     - ``llrf_pi``
+     - n + 3
+     - Proportional term, integrator increment
+   * - 5
+     - ``llrf_pi``
+     - n + 4
+     - Integrator, proportional term
+   * - 6
+     - ``llrf_sum``
+     - n + 5
+     - Uncorrected drive u6, learning input
+   * - 7
+     - ``llrf_output``
+     - n + 6
+     - Correction products
+   * - 8
+     - ``llrf_output``
+     - n + 7
+     - Corrected and limited drive
+   * - 9
+     - ``llrf_output``
+     - n + 8
+     - ``drive_i``, ``drive_q``, ``drive_valid``
+
+Latency is counted from the edge that samples ``probe_*`` to the edge at which the DAC interface samples
+the matching ``drive_*``. It therefore equals the number of register stages, nine cycles, against the
+specification's limit of 12. The bench reports it as ``FIGURE latency_cycles``. At most three pipeline
+registers may be added where placement shows that the west-to-east run needs them, and none inside the
+integrator. With ``probe_valid`` held high the block delivers 1000 valid drive samples per 1000 cycles in
+steady state (``FIGURE drive_per_kcycle``).
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 20 15 15
+
+   * - Instance
+     - Macro
+     - Content
+     - Port A
+     - Port B
+   * - ``u_comb.u_error_hist``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - Error, one turn
+     - Read
+     - Write
+   * - ``u_comb.u_output_hist``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - Comb average
+     - Read
+     - Write
+   * - ``u_ff.u_table_i``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - Feedforward I
+     - Use read
+     - Update read and write
+   * - ``u_ff.u_table_q``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - Feedforward Q
+     - Use read
+     - Update read and write
+   * - ``u_capture.u_buffer0``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - Vector sum, error
+     - Write, or APB read while frozen
+     -
+   * - ``u_capture.u_buffer1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - Drive, klystron
+     - Write, or APB read while frozen
+     -
+
+Each macro stands inside ``llrf_sram_2p`` or ``llrf_sram_1p`` as ``u_macro``. The BIST ports are tied
+off, ``A_DLY`` and ``B_DLY`` are tied to 1, bit masks are all ones, and the memory enables are held low
+while ``test_se`` is high. Read data are registered in a flop before any logic.
+
+Address rules
+-------------
+
+The two-port macros have no conflict handling. In every two-port macro the port A and port B addresses
+of a cycle therefore differ by a fixed, non-zero distance modulo len. The wrapper holds an assertion that
+fails on any cycle in which both ports are enabled on one word.
+
+The distance of each macro is its delay setting plus its depth, where the depth is the number of cycles
+from the port A read that serves a sample to the last port B access that the same sample causes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 25 20
+
+   * - Macro
+     - Port A address
+     - Port B address
+     - Distance A - B
+   * - Error history
+     - P(n) + D
+     - P(n) for the written sample
+     - D + depth
+   * - Comb output history
+     - P(n)
+     - P(n) of the same sample, later
+     - depth
+   * - Feedforward tables
+     - P(n)
+     - P(m) - Lf
+     - Lf + depth
+
+Every read comes before the write that it must not see, so each distance is at least 1. The entry that a
+read must see was written one turn earlier, so each distance must also stay below len. With delays of at
+most 127 and a minimum turn length of 256, this holds for every depth up to 128 cycles, and the RTL keeps
+each depth far below that. For the tables the depth includes the wait of up to two cycles in the update
+pipeline. The same bound makes every table update complete before the entry's next use read.
+
+Clear sweep
+-----------
+
+Memory contents are random at power-up, and entries written under an old count or turn length belong to
+the wrong positions. A clear sweep takes 512 cycles, in which port B of all four two-port macros writes
+zero at addresses 0 to 511 in order and port A is idle. It starts:
+
+* at cycle 0 after a ``clk_dsp`` reset,
+* at an alignment that changed the count,
+* at a turn boundary where the turn length in effect changes.
+
+A new trigger during a sweep restarts it at address 0. ``STATUS.sweep_busy`` is set while it runs. During
+the sweep the comb and feedforward terms are zero, learning is off, and the data path writes none of the
+four macros. Error-history writes resume with the first sample whose stage-2 edge follows the last sweep
+write. Comb-average and table writes resume with the first sample whose memory read follows the sweep.
+Every read that fell inside the sweep counts as zero.
+
+The capture buffers are not swept. They are overwritten within one turn.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 25 45
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - Domain
+   * - ``clk_dsp``
+     - 8.333 ns
+     - 0.25 ns, 0.05 ns
+     - Data path, memories, shadow registers. Main clock
+   * - ``clk_evt``
+     - 8.0 ns
+     - 0.24 ns, 0.05 ns
+     - Event receiver. Asynchronous
+   * - ``clk_apb``
+     - 20.0 ns
+     - 0.60 ns, 0.05 ns
+     - APB slave, staged registers. Asynchronous
+   * - ``scan_clk``
+     - 40.0 ns
+     - 1.20 ns, 0.05 ns
+     - Scan shift only
+
+Each functional clock passes ``llrf_clock_mux`` at its root (``u_clk_dsp_mux``, ``u_clk_evt_mux``,
+``u_clk_apb_mux``), which selects ``scan_clk`` while ``test_mode`` is high. The outputs are the nets
+``clk_dsp_root``, ``clk_evt_root`` and ``clk_apb_root``. Two clock gates (``sg13g2_slgcp_1`` with
+``test_se`` on SCE) cover the capture write registers (``u_capture.u_write_gate``, enabled while not
+frozen) and the feedforward update pipeline (``u_ff.u_update_gate``, enabled while learning).
+
+Resets
+======
+
+Each domain has its own reset port, asserted asynchronously and released through ``llrf_reset_sync``
+after two rising edges of its clock. If ``rst_dsp_n`` is first sampled high at edge a, registers update
+from edge a + 2 on. Edge a + 2 is cycle 0, and it samples sample 0 at position 0. The other domains leave
+reset in the same way.
+
+Each domain also receives a synchronized copy of each other domain's reset, with the assertion
+synchronized too (``dsp_sees_apb_reset``, ``dsp_sees_evt_reset``, ``apb_sees_dsp_reset``,
+``evt_sees_dsp_reset``). The crossing ends in a domain are cleared synchronously by these copies, not
+asynchronously by a foreign reset. A reset of one domain alone therefore never creates, repeats or tears
+a transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset alone
+     - Own domain
+     - Other domains
+   * - ``rst_dsp_n``
+     - Pipeline, shadows, turn counter, polar state and capture control take their reset values. A clear
+       sweep starts at cycle 0. The drive is zero with ``drive_valid`` low until valid samples reach
+       stage 9
+     - A pending commit is cancelled and a waiting readback ends with an error. Commits and readbacks are
+       refused while the APB side sees the reset. Events are dropped. Staged registers keep their values
+   * - ``rst_evt_n``
+     - Event registers, both event crossings at the ``clk_evt`` end and ``marker_overrun`` are cleared
+     - The ``clk_dsp`` ends are cleared. The counter keeps its count and alignment. No event is created or
+       repeated
+   * - ``rst_apb_n``
+     - APB slave and the APB ends of the commit and readback crossings are cleared. Staged registers keep
+       their values
+     - The ``clk_dsp`` ends are cleared at a ``clk_dsp`` edge, so a shadow load has either happened in full
+       or does not happen. The data path runs on with its shadows
+
+Staged registers are cleared only while both ``rst_apb_n`` and ``rst_dsp_n`` are asserted, as at
+power-up, so a shadow load always takes one whole set. The turn length is also clamped on the
+``clk_dsp`` side.
+
+Modes and scan
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Mode
+     - ``test_mode``
+     - ``test_se``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - Functional clocks on their own trees
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` on all three trees, as the generated clocks ``scan_clk_dsp``, ``scan_clk_evt`` and
+       ``scan_clk_apb``
+
+Scan is full scan with eight chains (``test_si[7:0]`` to ``test_so[7:0]``). Each chain stays within one
+clock tree, is stitched by placement after global placement, and never ends on the first stage of a
+synchronizer. In ``test_mode`` the reset synchronizers are bypassed, so the reset ports act directly,
+and the foreign reset copies are forced to 0.
+
+``test_mode`` may change only while all three resets are asserted, or while all three functional clocks
+and ``scan_clk`` are stopped low with the resets inactive. The test multiplexers could otherwise cut a
+clock pulse shorter than the macros' minimum pulse width of 0.4 ns. Scan patterns are captured in
+``func``, with one functional clock pulsed at a time. A pattern is therefore shifted in ``shift``, the
+clocks are stopped, ``test_mode`` and ``test_se`` fall, one functional clock is pulsed, the clocks are
+stopped again, and both signals rise for the next shift.
+
+Crossings
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Crossing
+     - Direction
+     - Method
+   * - Commit
+     - APB to DSP
+     - Four-phase request and acknowledge, staged data held stable while pending
+   * - Readback
+     - APB to DSP and back
+     - Four-phase request and acknowledge, address held by the APB side, data and error held by the DSP
+       side
+   * - Fault
+     - EVT to DSP
+     - Held four-phase request with one pending flag
+   * - Turn marker
+     - EVT to DSP
+     - Toggle with an acknowledge toggle back
+   * - ``marker_overrun``
+     - EVT to DSP
+     - Level through a two-stage synchronizer
+   * - Foreign resets
+     - Every pair
+     - Two-stage ``llrf_sync`` of the other domain's active reset level
+
+Every synchronizer is an ``llrf_sync`` with two stages (``stage1``, ``stage2``). Each crossing path is
+bounded by a maximum delay of one period of the receiving clock and carries no hold check. In ``shift``
+the paths between the three generated clocks are bounded in the same way, because ``test_se`` selects
+the scan input of every flop.
+
+Physical plan
+=============
+
+Area and core size
+------------------
+
+The estimate is about 31,000 standard cells at four taps. Each tap adds or removes about 1,600 cells
+(two 16 x 16 multipliers), and after the first synthesis ``COMB_TAPS`` is set to the value that comes
+nearest 32,000. The standard-cell area is estimated at 0.55 mm\ :sup:`2`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (mm\ :sup:`2`)
+   * - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - 4
+     - 0.603
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - 2
+     - 0.300
+   * - Total
+     -
+     - 6
+     - 0.903
+
+The core is sized so that standard cells and macros fill 56% of it, which is how
+``initialize_floorplan -utilization`` counts. That gives (0.55 + 0.903) / 0.56 = 2.594 mm\ :sup:`2`,
+and with a width of 1.5 times the height the core is about 1,973 x 1,315 um. The floorplan script
+computes the core from the synthesized netlist and places every macro relative to it, so the figures
+below move with the cell count.
+
+Floorplan
+---------
+
+Each macro faces its pin edge towards the logic that it serves. In R0 the pins of both macro types lie
+along the south edge of the macro, so R0 faces them south, MX north, R90 east and R270 west.
+
+::
+
+                         north pins: APB, events, clk_evt, clk_apb
+           +-------------------------+----------------------+-------------------------+
+           | u_capture.u_buffer0     |                      | u_capture.u_buffer1     |
+           | R0, pins south          |      APB slave,      | R0, pins south          |
+           |-------------------------+    event receiver    +-------------------------|
+           |        staged registers, capture control, readback                       |
+           |+-------+                                                        +-------+|
+           || error |                                                        | output||
+           || hist  |  error, PI      comb FIR, average     sum, output      | hist  ||
+           || R90   |                                                        | R270  ||
+           || pins  |     CORDIC, decimators     feedforward update          | pins  ||
+           || east  |                                                        | west  ||
+           |+-------+                                                        +-------+|
+   probe   | input stage                                                 output stage | drive
+           |      +-------------------------+       +-------------------------+       |
+           |      | u_ff.u_table_i          |  clk  | u_ff.u_table_q          |       |
+           |      | MX, pins north          |  gap  | MX, pins north          |       |
+           +------+-------------------------+-------+-------------------------+-------+
+             scan in       clk_dsp, rst_dsp_n (south pins)           scan out
+
+Positions are lower-left corners measured from the core's lower-left corner at the planned core size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 16 22 24
+
+   * - Instance
+     - Orient
+     - Pin edge
+     - Position (um)
+     - Rule
+   * - ``u_capture.u_buffer0``
+     - R0
+     - South
+     - 0, 1123.7
+     - North-west corner
+   * - ``u_capture.u_buffer1``
+     - R0
+     - South
+     - 1188.5, 1123.7
+     - North-east corner
+   * - ``u_comb.u_error_hist``
+     - R90
+     - East
+     - 0, 398.2
+     - West edge, 40 um below buffer 0
+   * - ``u_comb.u_output_hist``
+     - R270
+     - West
+     - 1753.2, 398.2
+     - East edge, 40 um below buffer 1
+   * - ``u_ff.u_table_i``
+     - MX
+     - North
+     - 251.0, 0
+     - South edge, 50 um west of the centre
+   * - ``u_ff.u_table_q``
+     - MX
+     - North
+     - 1036.5, 0
+     - South edge, 50 um east of the centre
+
+The capture buffers sit beside the APB pins that read them. The error history stands beside the error
+stage that writes it, and the comb output history beside the sum stage that uses it. The feedforward
+tables lie together along the south edge with a 100 um gap between them, through which ``clk_dsp`` enters
+near the middle of the register area. The input stage fills the south-west corner below the error
+history and the output stage the south-east corner.
+
+Every macro keeps a 40 um halo on its pin edge, and the channels between macros carry soft placement
+blockages. The halos take 0.172 mm\ :sup:`2`, which leaves 1.52 mm\ :sup:`2` for standard cells, so the
+local density between the macros is about 36%.
+
+Ports by edge
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 36 8 16
+
+   * - Edge
+     - Segment
+     - Ports
+     - Pins
+     - Length, pitch
+   * - North
+     - Between the capture buffers
+     - ``apb_*``, ``evt_*``, ``clk_evt``, ``rst_evt_n``, ``clk_apb``, ``rst_apb_n``
+     - 113
+     - 404 um, 3.6 um
+   * - West
+     - Below the error history
+     - ``probe_*``
+     - 97
+     - 398 um, 4.1 um
+   * - East
+     - Below the comb output history
+     - ``drive_*``
+     - 33
+     - 398 um, 12.1 um
+   * - South
+     - Gap between the tables
+     - ``clk_dsp``, ``rst_dsp_n``
+     - 2
+     - 100 um
+   * - South
+     - West of ``u_table_i``
+     - ``scan_clk``, ``test_mode``, ``test_se``, ``test_si[7:0]``
+     - 11
+     - 251 um
+   * - South
+     - East of ``u_table_q``
+     - ``test_so[7:0]``
+     - 8
+     - 251 um
+
+The block has 264 signal pins. North and south pins are on Metal2 (track pitch 0.48 um) and west and
+east pins on Metal3 (0.42 um), so even the densest edge uses fewer than one track in seven. Every port is
+registered next to its pin, and the port registers stay on the balanced clock tree.
+
+Power grid
+----------
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails along the standard-cell rows, vertical
+TopMetal1 straps and horizontal TopMetal2 straps, both 2.2 um wide at a pitch of 75.6 um. The TopMetal2
+straps are the block's supply pins (``VDD``, ``VSS``).
+
+The macros bring their supplies (``VDD!``, ``VDDARRAY!`` to ``VDD`` and ``VSS!`` to ``VSS``) as Metal4
+stripes that run across the macro at right angles to its pin edge. ``VDDARRAY!`` leaves out a band of
+about 53 um (two-port) or 45 um (single-port) next to the pin edge.
+
+* Over the four unrotated macros (R0 and MX) the stripes run north-south. Horizontal Metal5 straps over
+  the ``VDDARRAY!`` part of each macro cross every stripe and are joined to the TopMetal1 straps above.
+* On the two rotated histories (R90 and R270) the stripes run east-west, parallel to Metal5, so a Metal5
+  strap would cross none of them. There the stripes are joined to the vertical TopMetal1 straps by
+  stacked vias from Metal4 through Metal5, and no Metal5 strap is drawn. A history is 219.77 um wide, so
+  two or three straps of each net cross it, and at least two of each fall on the ``VDDARRAY!`` part.
+
+The static drop from the TopMetal2 pins must stay within 3% on each rail.
+
+SRAM timing budget
+------------------
+
+The SRAMs set the hardest paths. At the slow corner the two-port macro's clock-to-output is 6.62 ns
+(single-port 6.48 ns), about 6.95 ns with the 5% derate. The macros need 0.85 ns (address) to 1.05 ns
+(data) of hold at the slow corner and about 0.4 ns at the fast corner. Their setup time is negative on
+address and data and 0.4 to 0.5 ns on the enables. The fast-corner clock-to-output is 2.35 ns. The items
+below for register clock-to-output, setup and clock OCV are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 44 18
+
+   * - Path
+     - Corner
+     - Budget
+     - Left
+   * - SRAM output to first register, setup
+     - Slow
+     - 8.333 + 0.8 (early clock) - 0.25 - 6.95 - 0.3 (setup, clock OCV)
+     - 1.63 ns for wire (0.83 ns without the advance)
+   * - Register to SRAM input, setup
+     - Slow
+     - 8.333 - 0.8 (early clock) - 0.25 - 0.4 (clock-to-output) - 0.5 (enable setup) - 0.2 (OCV)
+     - 6.18 ns for logic and wire
+   * - Register to SRAM input, hold
+     - Slow
+     - Data must change no earlier than 1.05 + 0.05 - 0.8 = 0.30 ns after the register clock
+     - About 20 ps
+   * - Register to SRAM input, hold
+     - Fast
+     - Same, with 0.4 ns of macro hold and a smaller advance
+     - About 50 ps
+   * - SRAM output to register, hold
+     - Fast
+     - 2.35 - 0.8 (early clock) - 0.05
+     - Above 1.4 ns
+
+The single-port buffers gain 0.15 ns more on the first budget. The wire from the farthest pin of a
+685 um pin edge to its register uses most of the 1.63 ns, which is why the SRAM clock is advanced. The hold
+margin at the SRAM inputs is small, and the late end of the 150 ps window uses it up, so a few hundred
+delay cells are expected. The hold-buffer limit of 8% of standard-cell area is 0.044 mm\ :sup:`2`, or
+about 2,690 cells of ``sg13g2_dlygate4sd3_1``.
+
+Skew schedule
+-------------
+
+The schedule moves the SRAM clock pins early and keeps every register on the balanced tree. The SRAM
+clock pins are taken off the leaf level and driven from a tree node about 0.8 ns earlier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 10 28 28
+
+   * - Offset
+     - Sinks
+     - Plan
+     - Relieves
+     - Pays
+   * - S1
+     - ``A_CLK``, ``B_CLK`` of the four two-port macros
+     - -0.8 ns
+     - SRAM output to first register (setup), register to SRAM input (hold)
+     - Register to SRAM address, data and enables (setup)
+   * - S2
+     - ``A_CLK`` of the two capture buffers
+     - -0.8 ns
+     - Same
+     - Same
+
+Around every recursion the offset is earned on the read and paid on the write, so it nets to zero:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Loop
+     - Read
+     - Write
+     - Net
+   * - Comb average (output history read, update, write)
+     - +0.8 ns
+     - -0.8 ns
+     - 0
+   * - Feedforward learning (port B read, update, port B write)
+     - +0.8 ns
+     - -0.8 ns
+     - 0
+   * - Error history (write, read one turn later)
+     - +0.8 ns
+     - -0.8 ns
+     - 0
+   * - Integrator (``acc`` to itself)
+     - None
+     - None
+     - 0
+
+The integrator register carries no offset. A register group joins the schedule only when a placed path
+cannot be fixed in the RTL, and then with the path that it relieves and the path that pays. Each offset
+is at most 1.0 ns and must lie within 150 ps of plan at the routed arrivals, which
+``scripts/check_schedule.py`` checks. The rest of the ``clk_dsp`` tree is held to a skew of at most
+0.6 ns and an insertion delay of at most 2.7 ns. Placed timing at the slow corner, with scan flops,
+clock gates, OCV and uncertainty in, must come within 5% of the period (-0.42 ns) before routing starts.
+Long paths are fixed in the RTL.
+
+Port timing
+-----------
+
+Port budgets count from the mean clock arrival at the registers. Inside the block a probe input has
+8.333 - 3.75 - 0.25 = 4.33 ns to its register, and a drive output has 8.333 - 3.3 - 0.25 = 4.78 ns from its
+register. Event inputs have 3.76 ns and APB inputs and outputs 8.4 ns. The APB budget is large because
+the controller sits across the die.
+
+Arithmetic widths
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Derivation
+   * - CORDIC x, y
+     - A full-scale vector (32767, 32767) has magnitude 46,341, which the gain of 1.6468 takes to about
+       76,300. With two guard bits this becomes about 305,300, below 2\ :sup:`19` = 524,288, so 20 bits
+       hold every legal input exactly with 0.78 bit to spare. A rotation ends near 4a, at most 262,140.
+   * - CORDIC timing
+     - The klystron window closes at most 383 cycles into a period. The three operations take about 18
+       cycles each, so the new correction is ready about 70 cycles before it is used.
+   * - Integrator
+     - An increment is at most 2 x 2\ :sup:`30` >>> 7 = 2\ :sup:`24` and needs 26 bits. ``acc`` has 24
+       bits and 8 fraction bits, so its saturation limit is exactly the 16-bit range of I and the
+       integrator cannot wind up beyond full scale. The accumulate is one 27-bit add and one compare.
+   * - Sum
+     - Four 16-bit terms need 18 bits before saturation.
+   * - Comb FIR
+     - Five products of at most 2\ :sup:`30` need 34 bits. The accumulator has 35.
+   * - Comb average
+     - A weight exponent of up to 8 leaves 8 dithered fraction bits in the 16-bit shift.
+   * - Feedforward table
+     - An update adds 2 x l x u to an entry, which is l x u / 32768 drive LSB. The term takes the upper
+       16 bits, so the lower 16 keep the fraction and the entry fills the 32-bit word of the macro.
+   * - Decimators
+     - A sum of 256 samples of 16 bits needs 24 bits.
+
+Figures not measured yet
+------------------------
+
+The figures below come from runs and are filled in from the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Estimate
+     - Measured
+   * - Standard cells after synthesis
+     - 31,000
+     - not measured yet
+   * - ``COMB_TAPS`` after trial synthesis
+     - 4
+     - not measured yet
+   * - Standard-cell area
+     - 0.55 mm\ :sup:`2`
+     - not measured yet
+   * - Core size
+     - 1,973 x 1,315 um
+     - not measured yet
+   * - Placed utilization
+     - 56%
+     - not measured yet
+   * - Placed worst setup slack, slow corner
+     - above -0.42 ns
+     - not measured yet
+   * - Hold-buffer share of standard-cell area
+     - below 8%
+     - not measured yet
+   * - ``clk_dsp`` insertion delay, skew
+     - 2.7 ns, 0.6 ns at most
+     - not measured yet
+   * - Routed offsets S1, S2
+     - -0.8 ns
+     - not measured yet
+   * - Static drop, VDD and VSS
+     - below 3%
+     - not measured yet

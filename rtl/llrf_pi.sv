@@ -1,0 +1,203 @@
+// Proportional-integral loop
+
+module llrf_pi (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        cfg_pi_enable,
+  input  logic [15:0] cfg_kp_i,
+  input  logic [15:0] cfg_kp_q,
+  input  logic [15:0] cfg_ki_i,
+  input  logic [15:0] cfg_ki_q,
+  input  logic        s2_valid,
+  input  logic [15:0] s2_error_i,
+  input  logic [15:0] s2_error_q,
+  input  logic [15:0] s2_kly_i,
+  input  logic [15:0] s2_kly_q,
+  input  logic [8:0]  s2_position,
+  output logic        s5_valid,
+  output logic [15:0] s5_p_i,
+  output logic [15:0] s5_p_q,
+  output logic [15:0] s5_integral_i,
+  output logic [15:0] s5_integral_q,
+  output logic [15:0] s5_kly_i,
+  output logic [15:0] s5_kly_q,
+  output logic [8:0]  s5_position
+);
+
+  // Multiply the gains with the error (stage 3)
+  logic signed [31:0] s3_kp_ii;
+  logic signed [31:0] s3_kp_qq;
+  logic signed [31:0] s3_kp_iq;
+  logic signed [31:0] s3_kp_qi;
+  logic signed [31:0] s3_ki_ii;
+  logic signed [31:0] s3_ki_qq;
+  logic signed [31:0] s3_ki_iq;
+  logic signed [31:0] s3_ki_qi;
+  logic               s3_valid;
+  logic [15:0]        s3_kly_i;
+  logic [15:0]        s3_kly_q;
+  logic [8:0]         s3_position;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_kp_ii <= 32'sd0;
+      s3_kp_qq <= 32'sd0;
+      s3_kp_iq <= 32'sd0;
+      s3_kp_qi <= 32'sd0;
+      s3_ki_ii <= 32'sd0;
+      s3_ki_qq <= 32'sd0;
+      s3_ki_iq <= 32'sd0;
+      s3_ki_qi <= 32'sd0;
+      s3_valid <= 1'b0;
+      s3_kly_i <= 16'd0;
+      s3_kly_q <= 16'd0;
+      s3_position <= 9'd0;
+    end else begin
+      s3_kp_ii <= $signed(cfg_kp_i) * $signed(s2_error_i);
+      s3_kp_qq <= $signed(cfg_kp_q) * $signed(s2_error_q);
+      s3_kp_iq <= $signed(cfg_kp_i) * $signed(s2_error_q);
+      s3_kp_qi <= $signed(cfg_kp_q) * $signed(s2_error_i);
+      s3_ki_ii <= $signed(cfg_ki_i) * $signed(s2_error_i);
+      s3_ki_qq <= $signed(cfg_ki_q) * $signed(s2_error_q);
+      s3_ki_iq <= $signed(cfg_ki_i) * $signed(s2_error_q);
+      s3_ki_qi <= $signed(cfg_ki_q) * $signed(s2_error_i);
+      s3_valid <= s2_valid;
+      s3_kly_i <= s2_kly_i;
+      s3_kly_q <= s2_kly_q;
+      s3_position <= s2_position;
+    end
+  end
+
+  // Form the complex sums, saturate the proportional term (stage 4)
+  logic signed [32:0] kp_sum_i;
+  logic signed [32:0] kp_sum_q;
+  logic signed [32:0] ki_sum_i;
+  logic signed [32:0] ki_sum_q;
+  assign kp_sum_i = 33'(s3_kp_ii) - 33'(s3_kp_qq);
+  assign kp_sum_q = 33'(s3_kp_iq) + 33'(s3_kp_qi);
+  assign ki_sum_i = 33'(s3_ki_ii) - 33'(s3_ki_qq);
+  assign ki_sum_q = 33'(s3_ki_iq) + 33'(s3_ki_qi);
+
+  logic signed [21:0] p_shift_i;
+  logic signed [21:0] p_shift_q;
+  assign p_shift_i = 22'(kp_sum_i >>> 11);
+  assign p_shift_q = 22'(kp_sum_q >>> 11);
+
+  logic signed [15:0] p_i;
+  logic signed [15:0] p_q;
+
+  always_comb begin
+    if (p_shift_i > 22'sd32767) begin
+      p_i = 16'sh7FFF;
+    end else if (p_shift_i < -22'sd32768) begin
+      p_i = 16'sh8000;
+    end else begin
+      p_i = p_shift_i[15:0];
+    end
+  end
+
+  always_comb begin
+    if (p_shift_q > 22'sd32767) begin
+      p_q = 16'sh7FFF;
+    end else if (p_shift_q < -22'sd32768) begin
+      p_q = 16'sh8000;
+    end else begin
+      p_q = p_shift_q[15:0];
+    end
+  end
+
+  logic signed [15:0] s4_p_i;
+  logic signed [15:0] s4_p_q;
+  logic signed [25:0] s4_increment_i;
+  logic signed [25:0] s4_increment_q;
+  logic               s4_valid;
+  logic [15:0]        s4_kly_i;
+  logic [15:0]        s4_kly_q;
+  logic [8:0]         s4_position;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s4_p_i <= 16'sd0;
+      s4_p_q <= 16'sd0;
+      s4_increment_i <= 26'sd0;
+      s4_increment_q <= 26'sd0;
+      s4_valid <= 1'b0;
+      s4_kly_i <= 16'd0;
+      s4_kly_q <= 16'd0;
+      s4_position <= 9'd0;
+    end else begin
+      s4_p_i <= p_i;
+      s4_p_q <= p_q;
+      s4_increment_i <= 26'(ki_sum_i >>> 7);
+      s4_increment_q <= 26'(ki_sum_q >>> 7);
+      s4_valid <= s3_valid;
+      s4_kly_i <= s3_kly_i;
+      s4_kly_q <= s3_kly_q;
+      s4_position <= s3_position;
+    end
+  end
+
+  // Accumulate and saturate the integrator in one cycle (stage 5)
+  logic signed [23:0] integrator_i;
+  logic signed [23:0] integrator_q;
+  logic signed [26:0] accumulate_i;
+  logic signed [26:0] accumulate_q;
+  assign accumulate_i = 27'(integrator_i) + 27'(s4_increment_i);
+  assign accumulate_q = 27'(integrator_q) + 27'(s4_increment_q);
+
+  logic signed [23:0] saturated_i;
+  logic signed [23:0] saturated_q;
+
+  always_comb begin
+    if (accumulate_i > 27'sd8388607) begin
+      saturated_i = 24'sh7FFFFF;
+    end else if (accumulate_i < -27'sd8388608) begin
+      saturated_i = 24'sh800000;
+    end else begin
+      saturated_i = accumulate_i[23:0];
+    end
+  end
+
+  always_comb begin
+    if (accumulate_q > 27'sd8388607) begin
+      saturated_q = 24'sh7FFFFF;
+    end else if (accumulate_q < -27'sd8388608) begin
+      saturated_q = 24'sh800000;
+    end else begin
+      saturated_q = accumulate_q[23:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integrator_i <= 24'sd0;
+      integrator_q <= 24'sd0;
+      s5_p_i <= 16'd0;
+      s5_p_q <= 16'd0;
+      s5_valid <= 1'b0;
+      s5_kly_i <= 16'd0;
+      s5_kly_q <= 16'd0;
+      s5_position <= 9'd0;
+    end else begin
+      if (cfg_pi_enable) begin
+        integrator_i <= saturated_i;
+        integrator_q <= saturated_q;
+        s5_p_i <= s4_p_i;
+        s5_p_q <= s4_p_q;
+      end else begin
+        integrator_i <= 24'sd0;
+        integrator_q <= 24'sd0;
+        s5_p_i <= 16'd0;
+        s5_p_q <= 16'd0;
+      end
+      s5_valid <= s4_valid;
+      s5_kly_i <= s4_kly_i;
+      s5_kly_q <= s4_kly_q;
+      s5_position <= s4_position;
+    end
+  end
+
+  assign s5_integral_i = integrator_i[23:8];
+  assign s5_integral_q = integrator_q[23:8];
+
+endmodule
