@@ -8,7 +8,7 @@ they stand after that edge. Edge 0 is the first edge after reset.
 
 from collections import namedtuple
 
-COMB_TAPS = 4
+COMB_TAPS = 3
 TURN_MIN = 256
 TURN_MAX = 512
 MEMORY_WORDS = 512

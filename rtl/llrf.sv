@@ -1,7 +1,7 @@
 // Verona-LLRF cavity field controller
 
 module llrf #(
-  parameter int COMB_TAPS = 4
+  parameter int COMB_TAPS = 3
 ) (
   input  logic        clk_dsp,
   input  logic        rst_dsp_n,
