@@ -433,6 +433,10 @@ module llrf #(
   logic [15:0] s2_vsum_q;
   logic [15:0] s2_error_i;
   logic [15:0] s2_error_q;
+  logic [15:0] s2_error_kp_i;
+  logic [15:0] s2_error_kp_q;
+  logic [15:0] s2_error_ki_i;
+  logic [15:0] s2_error_ki_q;
   logic [15:0] s2_kly_i;
   logic [15:0] s2_kly_q;
   logic [8:0]  s2_position;
@@ -457,6 +461,10 @@ module llrf #(
     .s2_vsum_q      (s2_vsum_q),
     .s2_error_i     (s2_error_i),
     .s2_error_q     (s2_error_q),
+    .s2_error_kp_i  (s2_error_kp_i),
+    .s2_error_kp_q  (s2_error_kp_q),
+    .s2_error_ki_i  (s2_error_ki_i),
+    .s2_error_ki_q  (s2_error_ki_q),
     .s2_kly_i       (s2_kly_i),
     .s2_kly_q       (s2_kly_q),
     .s2_position    (s2_position)
@@ -481,8 +489,10 @@ module llrf #(
     .cfg_ki_i      (cfg_ki_i),
     .cfg_ki_q      (cfg_ki_q),
     .s2_valid      (s2_valid),
-    .s2_error_i    (s2_error_i),
-    .s2_error_q    (s2_error_q),
+    .s2_error_kp_i (s2_error_kp_i),
+    .s2_error_kp_q (s2_error_kp_q),
+    .s2_error_ki_i (s2_error_ki_i),
+    .s2_error_ki_q (s2_error_ki_q),
     .s2_kly_i      (s2_kly_i),
     .s2_kly_q      (s2_kly_q),
     .s2_position   (s2_position),
@@ -553,34 +563,38 @@ module llrf #(
   logic        s6_valid;
   logic [15:0] s6_drive_i;
   logic [15:0] s6_drive_q;
+  logic [15:0] s6_polar_drive_i;
+  logic [15:0] s6_polar_drive_q;
   logic [15:0] s6_kly_i;
   logic [15:0] s6_kly_q;
   logic [8:0]  s6_position;
 
   llrf_sum u_sum (
-    .clk           (clk_dsp_root),
-    .rst_n         (rst_dsp_sync_n),
-    .sweep_busy    (sweep_busy),
-    .s5_valid      (s5_valid),
-    .s5_p_i        (s5_p_i),
-    .s5_p_q        (s5_p_q),
-    .s5_integral_i (s5_integral_i),
-    .s5_integral_q (s5_integral_q),
-    .s5_kly_i      (s5_kly_i),
-    .s5_kly_q      (s5_kly_q),
-    .s5_position   (s5_position),
-    .comb_term_i   (comb_term_i),
-    .comb_term_q   (comb_term_q),
-    .ff_term_i     (ff_term_i),
-    .ff_term_q     (ff_term_q),
-    .s6_valid      (s6_valid),
-    .s6_drive_i    (s6_drive_i),
-    .s6_drive_q    (s6_drive_q),
-    .s6_pi_i       (s6_pi_i),
-    .s6_pi_q       (s6_pi_q),
-    .s6_kly_i      (s6_kly_i),
-    .s6_kly_q      (s6_kly_q),
-    .s6_position   (s6_position)
+    .clk              (clk_dsp_root),
+    .rst_n            (rst_dsp_sync_n),
+    .sweep_busy       (sweep_busy),
+    .s5_valid         (s5_valid),
+    .s5_p_i           (s5_p_i),
+    .s5_p_q           (s5_p_q),
+    .s5_integral_i    (s5_integral_i),
+    .s5_integral_q    (s5_integral_q),
+    .s5_kly_i         (s5_kly_i),
+    .s5_kly_q         (s5_kly_q),
+    .s5_position      (s5_position),
+    .comb_term_i      (comb_term_i),
+    .comb_term_q      (comb_term_q),
+    .ff_term_i        (ff_term_i),
+    .ff_term_q        (ff_term_q),
+    .s6_valid         (s6_valid),
+    .s6_drive_i       (s6_drive_i),
+    .s6_drive_q       (s6_drive_q),
+    .s6_polar_drive_i (s6_polar_drive_i),
+    .s6_polar_drive_q (s6_polar_drive_q),
+    .s6_pi_i          (s6_pi_i),
+    .s6_pi_q          (s6_pi_q),
+    .s6_kly_i         (s6_kly_i),
+    .s6_kly_q         (s6_kly_q),
+    .s6_position      (s6_position)
   );
 
   // Polar loop
@@ -589,8 +603,8 @@ module llrf #(
     .rst_n                 (rst_dsp_sync_n),
     .s1_kly_i              (s1_kly_i),
     .s1_kly_q              (s1_kly_q),
-    .s6_drive_i            (s6_drive_i),
-    .s6_drive_q            (s6_drive_q),
+    .s6_drive_i            (s6_polar_drive_i),
+    .s6_drive_q            (s6_polar_drive_q),
     .cfg_polar_enable      (cfg_polar_enable),
     .cfg_polar_ka          (cfg_polar_ka),
     .cfg_polar_kph         (cfg_polar_kph),

@@ -55,7 +55,6 @@ module llrf_comb #(
   logic        history_read_valid;
   logic [31:0] history_rdata;
   logic [31:0] history_data;
-  logic        history_data_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -63,13 +62,11 @@ module llrf_comb #(
       history_read_address <= 9'd0;
       history_read_valid <= 1'b0;
       history_data <= 32'd0;
-      history_data_valid <= 1'b0;
     end else begin
       history_read_enable <= ~sweep_write;
       history_read_address <= history_address;
       history_read_valid <= history_read_enable;
-      history_data <= history_rdata;
-      history_data_valid <= history_read_valid;
+      history_data <= history_read_valid ? history_rdata : 32'd0;
     end
   end
 
@@ -91,7 +88,7 @@ module llrf_comb #(
   // Delay the taps, a read inside the sweep counts as zero
   logic [31:0] taps [TAPS];
   logic [31:0] tap_line [1:TAPS-1];
-  assign taps[0] = history_data_valid ? history_data : 32'd0;
+  assign taps[0] = history_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -188,7 +185,7 @@ module llrf_comb #(
       average_read_enable <= ~sweep_write;
       average_read_address <= average_address;
       average_read_valid <= average_read_enable;
-      average_data <= average_rdata;
+      average_data <= average_read_valid ? average_rdata : 32'd0;
       average_data_valid <= average_read_valid;
     end
   end
@@ -228,8 +225,8 @@ module llrf_comb #(
 
   logic [15:0] previous_i;
   logic [15:0] previous_q;
-  assign previous_i = average_data_valid ? average_data[31:16] : 16'd0;
-  assign previous_q = average_data_valid ? average_data[15:0] : 16'd0;
+  assign previous_i = average_data[31:16];
+  assign previous_q = average_data[15:0];
 
   logic [15:0] dither_q;
   assign dither_q = {dither[7:0], dither[15:8]};
@@ -271,31 +268,49 @@ module llrf_comb #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // Apply the comb gain
-  logic signed [31:0] gain_product_ii;
-  logic signed [31:0] gain_product_qq;
-  logic signed [31:0] gain_product_iq;
-  logic signed [31:0] gain_product_qi;
+  // Apply the comb gain to each average byte, low byte unsigned
+  function automatic logic signed [23:0] multiply_byte(input logic [15:0] gain, input logic [8:0] value);
+    return 24'($signed(gain) * $signed(value));
+  endfunction
+
+  logic signed [23:0] gain_product_ii_low;
+  logic signed [23:0] gain_product_ii_high;
+  logic signed [23:0] gain_product_qq_low;
+  logic signed [23:0] gain_product_qq_high;
+  logic signed [23:0] gain_product_iq_low;
+  logic signed [23:0] gain_product_iq_high;
+  logic signed [23:0] gain_product_qi_low;
+  logic signed [23:0] gain_product_qi_high;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gain_product_ii <= 32'sd0;
-      gain_product_qq <= 32'sd0;
-      gain_product_iq <= 32'sd0;
-      gain_product_qi <= 32'sd0;
+      gain_product_ii_low <= 24'sd0;
+      gain_product_ii_high <= 24'sd0;
+      gain_product_qq_low <= 24'sd0;
+      gain_product_qq_high <= 24'sd0;
+      gain_product_iq_low <= 24'sd0;
+      gain_product_iq_high <= 24'sd0;
+      gain_product_qi_low <= 24'sd0;
+      gain_product_qi_high <= 24'sd0;
     end else begin
-      gain_product_ii <= $signed(cfg_comb_gain_i) * $signed(average[31:16]);
-      gain_product_qq <= $signed(cfg_comb_gain_q) * $signed(average[15:0]);
-      gain_product_iq <= $signed(cfg_comb_gain_i) * $signed(average[15:0]);
-      gain_product_qi <= $signed(cfg_comb_gain_q) * $signed(average[31:16]);
+      gain_product_ii_low <= multiply_byte(cfg_comb_gain_i, {1'b0, average[23:16]});
+      gain_product_ii_high <= multiply_byte(cfg_comb_gain_i, {average[31], average[31:24]});
+      gain_product_qq_low <= multiply_byte(cfg_comb_gain_q, {1'b0, average[7:0]});
+      gain_product_qq_high <= multiply_byte(cfg_comb_gain_q, {average[15], average[15:8]});
+      gain_product_iq_low <= multiply_byte(cfg_comb_gain_i, {1'b0, average[7:0]});
+      gain_product_iq_high <= multiply_byte(cfg_comb_gain_i, {average[15], average[15:8]});
+      gain_product_qi_low <= multiply_byte(cfg_comb_gain_q, {1'b0, average[23:16]});
+      gain_product_qi_high <= multiply_byte(cfg_comb_gain_q, {average[31], average[31:24]});
     end
   end
 
-  // Round the comb term
+  // Join the byte products and round the comb term
   logic signed [32:0] gain_sum_i;
   logic signed [32:0] gain_sum_q;
-  assign gain_sum_i = 33'(gain_product_ii) - 33'(gain_product_qq);
-  assign gain_sum_q = 33'(gain_product_iq) + 33'(gain_product_qi);
+  assign gain_sum_i = ((33'(gain_product_ii_high) - 33'(gain_product_qq_high)) <<< 8)
+                    + 33'(gain_product_ii_low) - 33'(gain_product_qq_low);
+  assign gain_sum_q = ((33'(gain_product_iq_high) + 33'(gain_product_qi_high)) <<< 8)
+                    + 33'(gain_product_iq_low) + 33'(gain_product_qi_low);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

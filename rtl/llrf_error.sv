@@ -20,6 +20,10 @@ module llrf_error (
   output logic [15:0] s2_vsum_q,
   output logic [15:0] s2_error_i,
   output logic [15:0] s2_error_q,
+  output logic [15:0] s2_error_kp_i,
+  output logic [15:0] s2_error_kp_q,
+  output logic [15:0] s2_error_ki_i,
+  output logic [15:0] s2_error_ki_q,
   output logic [15:0] s2_kly_i,
   output logic [15:0] s2_kly_q,
   output logic [8:0]  s2_position
@@ -65,14 +69,46 @@ module llrf_error (
     end
   end
 
+  // Register the error once per load group, the copies must not be merged
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_error_i <= 16'd0;
+      s2_error_q <= 16'd0;
+    end else begin
+      s2_error_i <= error_i;
+      s2_error_q <= error_q;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_error_kp_i <= 16'd0;
+      s2_error_kp_q <= 16'd0;
+    end else begin
+      s2_error_kp_i <= error_i;
+      s2_error_kp_q <= error_q;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_error_ki_i <= 16'd0;
+      s2_error_ki_q <= 16'd0;
+    end else begin
+      s2_error_ki_i <= error_i;
+      s2_error_ki_q <= error_q;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_running <= 1'b0;
       s2_valid <= 1'b0;
       s2_vsum_i <= 16'd0;
       s2_vsum_q <= 16'd0;
-      s2_error_i <= 16'd0;
-      s2_error_q <= 16'd0;
       s2_kly_i <= 16'd0;
       s2_kly_q <= 16'd0;
       s2_position <= 9'd0;
@@ -81,8 +117,6 @@ module llrf_error (
       s2_valid <= s1_valid;
       s2_vsum_i <= vsum_i;
       s2_vsum_q <= vsum_q;
-      s2_error_i <= error_i;
-      s2_error_q <= error_q;
       s2_kly_i <= s1_kly_i;
       s2_kly_q <= s1_kly_q;
       s2_position <= s1_position;

@@ -101,8 +101,38 @@ module llrf_feedforward (
   logic wait_learn;
   logic select_now;
   logic selected;
-  assign select_now = tag_learn[6] & tag_odd[6];
   assign selected = select_now | wait_learn;
+
+  // Register the selection of odd positions once per load group, the copies must not be merged
+  logic select_now_i;
+  logic select_now_q;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_now <= 1'b0;
+    end else begin
+      select_now <= tag_learn[5] & tag_odd[5];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_now_i <= 1'b0;
+    end else begin
+      select_now_i <= tag_learn[5] & tag_odd[5];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_now_q <= 1'b0;
+    end else begin
+      select_now_q <= tag_learn[5] & tag_odd[5];
+    end
+  end
 
   logic update_valid1;
   logic update_valid2;
@@ -140,22 +170,32 @@ module llrf_feedforward (
   logic [15:0] learn_i;
   logic [15:0] learn_q;
   logic [8:0]  learn_target;
-  assign learn_i = select_now ? s6_pi_i : wait_pi_i;
-  assign learn_q = select_now ? s6_pi_q : wait_pi_q;
+  assign learn_i = select_now_i ? s6_pi_i : wait_pi_i;
+  assign learn_q = select_now_q ? s6_pi_q : wait_pi_q;
   assign learn_target = select_now ? tag_target[6] : wait_target;
 
-  // Multiply with the learning gain
-  logic signed [31:0] learn_product_ii;
-  logic signed [31:0] learn_product_qq;
-  logic signed [31:0] learn_product_iq;
-  logic signed [31:0] learn_product_qi;
+  // Multiply the learning gain with each input byte, low byte unsigned
+  function automatic logic signed [23:0] multiply_byte(input logic [15:0] gain, input logic [8:0] value);
+    return 24'($signed(gain) * $signed(value));
+  endfunction
+
+  logic signed [23:0] learn_product_ii_low;
+  logic signed [23:0] learn_product_ii_high;
+  logic signed [23:0] learn_product_qq_low;
+  logic signed [23:0] learn_product_qq_high;
+  logic signed [23:0] learn_product_iq_low;
+  logic signed [23:0] learn_product_iq_high;
+  logic signed [23:0] learn_product_qi_low;
+  logic signed [23:0] learn_product_qi_high;
   logic [8:0]         update_target1;
 
-  // Double the complex product
+  // Join the byte products, double the complex product
   logic signed [32:0] increment_sum_i;
   logic signed [32:0] increment_sum_q;
-  assign increment_sum_i = 33'(learn_product_ii) - 33'(learn_product_qq);
-  assign increment_sum_q = 33'(learn_product_iq) + 33'(learn_product_qi);
+  assign increment_sum_i = ((33'(learn_product_ii_high) - 33'(learn_product_qq_high)) <<< 8)
+                         + 33'(learn_product_ii_low) - 33'(learn_product_qq_low);
+  assign increment_sum_q = ((33'(learn_product_iq_high) + 33'(learn_product_qi_high)) <<< 8)
+                         + 33'(learn_product_iq_low) + 33'(learn_product_qi_low);
 
   logic signed [33:0] increment_i;
   logic signed [33:0] increment_q;
@@ -173,10 +213,14 @@ module llrf_feedforward (
       wait_pi_i <= 16'd0;
       wait_pi_q <= 16'd0;
       wait_target <= 9'd0;
-      learn_product_ii <= 32'sd0;
-      learn_product_qq <= 32'sd0;
-      learn_product_iq <= 32'sd0;
-      learn_product_qi <= 32'sd0;
+      learn_product_ii_low <= 24'sd0;
+      learn_product_ii_high <= 24'sd0;
+      learn_product_qq_low <= 24'sd0;
+      learn_product_qq_high <= 24'sd0;
+      learn_product_iq_low <= 24'sd0;
+      learn_product_iq_high <= 24'sd0;
+      learn_product_qi_low <= 24'sd0;
+      learn_product_qi_high <= 24'sd0;
       update_target1 <= 9'd0;
       increment_i <= 34'sd0;
       increment_q <= 34'sd0;
@@ -190,10 +234,14 @@ module llrf_feedforward (
       wait_pi_i <= s6_pi_i;
       wait_pi_q <= s6_pi_q;
       wait_target <= tag_target[6];
-      learn_product_ii <= $signed(cfg_ff_gain_i) * $signed(learn_i);
-      learn_product_qq <= $signed(cfg_ff_gain_q) * $signed(learn_q);
-      learn_product_iq <= $signed(cfg_ff_gain_i) * $signed(learn_q);
-      learn_product_qi <= $signed(cfg_ff_gain_q) * $signed(learn_i);
+      learn_product_ii_low <= multiply_byte(cfg_ff_gain_i, {1'b0, learn_i[7:0]});
+      learn_product_ii_high <= multiply_byte(cfg_ff_gain_i, {learn_i[15], learn_i[15:8]});
+      learn_product_qq_low <= multiply_byte(cfg_ff_gain_q, {1'b0, learn_q[7:0]});
+      learn_product_qq_high <= multiply_byte(cfg_ff_gain_q, {learn_q[15], learn_q[15:8]});
+      learn_product_iq_low <= multiply_byte(cfg_ff_gain_i, {1'b0, learn_q[7:0]});
+      learn_product_iq_high <= multiply_byte(cfg_ff_gain_i, {learn_q[15], learn_q[15:8]});
+      learn_product_qi_low <= multiply_byte(cfg_ff_gain_q, {1'b0, learn_i[7:0]});
+      learn_product_qi_high <= multiply_byte(cfg_ff_gain_q, {learn_i[15], learn_i[15:8]});
       update_target1 <= learn_target;
       increment_i <= {increment_sum_i, 1'b0};
       increment_q <= {increment_sum_q, 1'b0};

@@ -20,11 +20,19 @@ module llrf_output (
   output logic [8:0]  s9_position
 );
 
-  // Multiply with the polar correction (stage 7)
-  logic signed [31:0] s7_product_ii;
-  logic signed [31:0] s7_product_qq;
-  logic signed [31:0] s7_product_iq;
-  logic signed [31:0] s7_product_qi;
+  // Multiply the correction with each drive byte, low byte unsigned (stage 7)
+  function automatic logic signed [23:0] multiply_byte(input logic [15:0] correction, input logic [8:0] value);
+    return 24'($signed(correction) * $signed(value));
+  endfunction
+
+  logic signed [23:0] s7_product_ii_low;
+  logic signed [23:0] s7_product_ii_high;
+  logic signed [23:0] s7_product_qq_low;
+  logic signed [23:0] s7_product_qq_high;
+  logic signed [23:0] s7_product_iq_low;
+  logic signed [23:0] s7_product_iq_high;
+  logic signed [23:0] s7_product_qi_low;
+  logic signed [23:0] s7_product_qi_high;
   logic               s7_valid;
   logic [15:0]        s7_kly_i;
   logic [15:0]        s7_kly_q;
@@ -32,19 +40,27 @@ module llrf_output (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s7_product_ii <= 32'sd0;
-      s7_product_qq <= 32'sd0;
-      s7_product_iq <= 32'sd0;
-      s7_product_qi <= 32'sd0;
+      s7_product_ii_low <= 24'sd0;
+      s7_product_ii_high <= 24'sd0;
+      s7_product_qq_low <= 24'sd0;
+      s7_product_qq_high <= 24'sd0;
+      s7_product_iq_low <= 24'sd0;
+      s7_product_iq_high <= 24'sd0;
+      s7_product_qi_low <= 24'sd0;
+      s7_product_qi_high <= 24'sd0;
       s7_valid <= 1'b0;
       s7_kly_i <= 16'd0;
       s7_kly_q <= 16'd0;
       s7_position <= 9'd0;
     end else begin
-      s7_product_ii <= $signed(polar_c_i) * $signed(s6_drive_i);
-      s7_product_qq <= $signed(polar_c_q) * $signed(s6_drive_q);
-      s7_product_iq <= $signed(polar_c_i) * $signed(s6_drive_q);
-      s7_product_qi <= $signed(polar_c_q) * $signed(s6_drive_i);
+      s7_product_ii_low <= multiply_byte(polar_c_i, {1'b0, s6_drive_i[7:0]});
+      s7_product_ii_high <= multiply_byte(polar_c_i, {s6_drive_i[15], s6_drive_i[15:8]});
+      s7_product_qq_low <= multiply_byte(polar_c_q, {1'b0, s6_drive_q[7:0]});
+      s7_product_qq_high <= multiply_byte(polar_c_q, {s6_drive_q[15], s6_drive_q[15:8]});
+      s7_product_iq_low <= multiply_byte(polar_c_i, {1'b0, s6_drive_q[7:0]});
+      s7_product_iq_high <= multiply_byte(polar_c_i, {s6_drive_q[15], s6_drive_q[15:8]});
+      s7_product_qi_low <= multiply_byte(polar_c_q, {1'b0, s6_drive_i[7:0]});
+      s7_product_qi_high <= multiply_byte(polar_c_q, {s6_drive_i[15], s6_drive_i[15:8]});
       s7_valid <= s6_valid;
       s7_kly_i <= s6_kly_i;
       s7_kly_q <= s6_kly_q;
@@ -52,34 +68,27 @@ module llrf_output (
     end
   end
 
-  // Sum, saturate and limit (stage 8)
+  // Join the byte products and form the complex sums (stage 8)
   logic signed [32:0] sum_i;
   logic signed [32:0] sum_q;
-  assign sum_i = 33'(s7_product_ii) - 33'(s7_product_qq);
-  assign sum_q = 33'(s7_product_iq) + 33'(s7_product_qi);
+  assign sum_i = ((33'(s7_product_ii_high) - 33'(s7_product_qq_high)) <<< 8) + 33'(s7_product_ii_low) - 33'(s7_product_qq_low);
+  assign sum_q = ((33'(s7_product_iq_high) + 33'(s7_product_qi_high)) <<< 8) + 33'(s7_product_iq_low) + 33'(s7_product_qi_low);
 
   logic signed [15:0] limit_high;
   logic signed [15:0] limit_low;
   assign limit_high = $signed({1'b0, cfg_drive_limit});
   assign limit_low = -limit_high;
 
+  // Clamp straight to the limits, which lie inside the 16-bit range, so the saturation is implied
   function automatic logic [15:0] limit(input logic signed [18:0] shifted,
                                         input logic signed [15:0] high,
                                         input logic signed [15:0] low);
-    logic signed [15:0] saturated;
-    if (shifted > 19'sd32767) begin
-      saturated = 16'sh7FFF;
-    end else if (shifted < -19'sd32768) begin
-      saturated = 16'sh8000;
-    end else begin
-      saturated = shifted[15:0];
-    end
-    if (saturated > high) begin
+    if (shifted > 19'(high)) begin
       return high;
-    end else if (saturated < low) begin
+    end else if (shifted < 19'(low)) begin
       return low;
     end else begin
-      return saturated;
+      return shifted[15:0];
     end
   endfunction
 

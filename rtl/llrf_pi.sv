@@ -9,8 +9,10 @@ module llrf_pi (
   input  logic [15:0] cfg_ki_i,
   input  logic [15:0] cfg_ki_q,
   input  logic        s2_valid,
-  input  logic [15:0] s2_error_i,
-  input  logic [15:0] s2_error_q,
+  input  logic [15:0] s2_error_kp_i,
+  input  logic [15:0] s2_error_kp_q,
+  input  logic [15:0] s2_error_ki_i,
+  input  logic [15:0] s2_error_ki_q,
   input  logic [15:0] s2_kly_i,
   input  logic [15:0] s2_kly_q,
   input  logic [8:0]  s2_position,
@@ -24,15 +26,27 @@ module llrf_pi (
   output logic [8:0]  s5_position
 );
 
-  // Multiply the gains with the error (stage 3)
-  logic signed [31:0] s3_kp_ii;
-  logic signed [31:0] s3_kp_qq;
-  logic signed [31:0] s3_kp_iq;
-  logic signed [31:0] s3_kp_qi;
-  logic signed [31:0] s3_ki_ii;
-  logic signed [31:0] s3_ki_qq;
-  logic signed [31:0] s3_ki_iq;
-  logic signed [31:0] s3_ki_qi;
+  // Multiply the gains with each error byte, low byte unsigned (stage 3)
+  function automatic logic signed [23:0] multiply_byte(input logic [15:0] gain, input logic [8:0] value);
+    return 24'($signed(gain) * $signed(value));
+  endfunction
+
+  logic signed [23:0] s3_kp_ii_low;
+  logic signed [23:0] s3_kp_ii_high;
+  logic signed [23:0] s3_kp_qq_low;
+  logic signed [23:0] s3_kp_qq_high;
+  logic signed [23:0] s3_kp_iq_low;
+  logic signed [23:0] s3_kp_iq_high;
+  logic signed [23:0] s3_kp_qi_low;
+  logic signed [23:0] s3_kp_qi_high;
+  logic signed [23:0] s3_ki_ii_low;
+  logic signed [23:0] s3_ki_ii_high;
+  logic signed [23:0] s3_ki_qq_low;
+  logic signed [23:0] s3_ki_qq_high;
+  logic signed [23:0] s3_ki_iq_low;
+  logic signed [23:0] s3_ki_iq_high;
+  logic signed [23:0] s3_ki_qi_low;
+  logic signed [23:0] s3_ki_qi_high;
   logic               s3_valid;
   logic [15:0]        s3_kly_i;
   logic [15:0]        s3_kly_q;
@@ -40,27 +54,43 @@ module llrf_pi (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s3_kp_ii <= 32'sd0;
-      s3_kp_qq <= 32'sd0;
-      s3_kp_iq <= 32'sd0;
-      s3_kp_qi <= 32'sd0;
-      s3_ki_ii <= 32'sd0;
-      s3_ki_qq <= 32'sd0;
-      s3_ki_iq <= 32'sd0;
-      s3_ki_qi <= 32'sd0;
+      s3_kp_ii_low <= 24'sd0;
+      s3_kp_ii_high <= 24'sd0;
+      s3_kp_qq_low <= 24'sd0;
+      s3_kp_qq_high <= 24'sd0;
+      s3_kp_iq_low <= 24'sd0;
+      s3_kp_iq_high <= 24'sd0;
+      s3_kp_qi_low <= 24'sd0;
+      s3_kp_qi_high <= 24'sd0;
+      s3_ki_ii_low <= 24'sd0;
+      s3_ki_ii_high <= 24'sd0;
+      s3_ki_qq_low <= 24'sd0;
+      s3_ki_qq_high <= 24'sd0;
+      s3_ki_iq_low <= 24'sd0;
+      s3_ki_iq_high <= 24'sd0;
+      s3_ki_qi_low <= 24'sd0;
+      s3_ki_qi_high <= 24'sd0;
       s3_valid <= 1'b0;
       s3_kly_i <= 16'd0;
       s3_kly_q <= 16'd0;
       s3_position <= 9'd0;
     end else begin
-      s3_kp_ii <= $signed(cfg_kp_i) * $signed(s2_error_i);
-      s3_kp_qq <= $signed(cfg_kp_q) * $signed(s2_error_q);
-      s3_kp_iq <= $signed(cfg_kp_i) * $signed(s2_error_q);
-      s3_kp_qi <= $signed(cfg_kp_q) * $signed(s2_error_i);
-      s3_ki_ii <= $signed(cfg_ki_i) * $signed(s2_error_i);
-      s3_ki_qq <= $signed(cfg_ki_q) * $signed(s2_error_q);
-      s3_ki_iq <= $signed(cfg_ki_i) * $signed(s2_error_q);
-      s3_ki_qi <= $signed(cfg_ki_q) * $signed(s2_error_i);
+      s3_kp_ii_low <= multiply_byte(cfg_kp_i, {1'b0, s2_error_kp_i[7:0]});
+      s3_kp_ii_high <= multiply_byte(cfg_kp_i, {s2_error_kp_i[15], s2_error_kp_i[15:8]});
+      s3_kp_qq_low <= multiply_byte(cfg_kp_q, {1'b0, s2_error_kp_q[7:0]});
+      s3_kp_qq_high <= multiply_byte(cfg_kp_q, {s2_error_kp_q[15], s2_error_kp_q[15:8]});
+      s3_kp_iq_low <= multiply_byte(cfg_kp_i, {1'b0, s2_error_kp_q[7:0]});
+      s3_kp_iq_high <= multiply_byte(cfg_kp_i, {s2_error_kp_q[15], s2_error_kp_q[15:8]});
+      s3_kp_qi_low <= multiply_byte(cfg_kp_q, {1'b0, s2_error_kp_i[7:0]});
+      s3_kp_qi_high <= multiply_byte(cfg_kp_q, {s2_error_kp_i[15], s2_error_kp_i[15:8]});
+      s3_ki_ii_low <= multiply_byte(cfg_ki_i, {1'b0, s2_error_ki_i[7:0]});
+      s3_ki_ii_high <= multiply_byte(cfg_ki_i, {s2_error_ki_i[15], s2_error_ki_i[15:8]});
+      s3_ki_qq_low <= multiply_byte(cfg_ki_q, {1'b0, s2_error_ki_q[7:0]});
+      s3_ki_qq_high <= multiply_byte(cfg_ki_q, {s2_error_ki_q[15], s2_error_ki_q[15:8]});
+      s3_ki_iq_low <= multiply_byte(cfg_ki_i, {1'b0, s2_error_ki_q[7:0]});
+      s3_ki_iq_high <= multiply_byte(cfg_ki_i, {s2_error_ki_q[15], s2_error_ki_q[15:8]});
+      s3_ki_qi_low <= multiply_byte(cfg_ki_q, {1'b0, s2_error_ki_i[7:0]});
+      s3_ki_qi_high <= multiply_byte(cfg_ki_q, {s2_error_ki_i[15], s2_error_ki_i[15:8]});
       s3_valid <= s2_valid;
       s3_kly_i <= s2_kly_i;
       s3_kly_q <= s2_kly_q;
@@ -68,16 +98,17 @@ module llrf_pi (
     end
   end
 
-  // Form the complex sums, saturate the proportional term (stage 4)
+  // Join the byte products and form the complex sums (stage 4)
   logic signed [32:0] kp_sum_i;
   logic signed [32:0] kp_sum_q;
   logic signed [32:0] ki_sum_i;
   logic signed [32:0] ki_sum_q;
-  assign kp_sum_i = 33'(s3_kp_ii) - 33'(s3_kp_qq);
-  assign kp_sum_q = 33'(s3_kp_iq) + 33'(s3_kp_qi);
-  assign ki_sum_i = 33'(s3_ki_ii) - 33'(s3_ki_qq);
-  assign ki_sum_q = 33'(s3_ki_iq) + 33'(s3_ki_qi);
+  assign kp_sum_i = ((33'(s3_kp_ii_high) - 33'(s3_kp_qq_high)) <<< 8) + 33'(s3_kp_ii_low) - 33'(s3_kp_qq_low);
+  assign kp_sum_q = ((33'(s3_kp_iq_high) + 33'(s3_kp_qi_high)) <<< 8) + 33'(s3_kp_iq_low) + 33'(s3_kp_qi_low);
+  assign ki_sum_i = ((33'(s3_ki_ii_high) - 33'(s3_ki_qq_high)) <<< 8) + 33'(s3_ki_ii_low) - 33'(s3_ki_qq_low);
+  assign ki_sum_q = ((33'(s3_ki_iq_high) + 33'(s3_ki_qi_high)) <<< 8) + 33'(s3_ki_iq_low) + 33'(s3_ki_qi_low);
 
+  // Saturate the proportional term
   logic signed [21:0] p_shift_i;
   logic signed [21:0] p_shift_q;
   assign p_shift_i = 22'(kp_sum_i >>> 11);

@@ -19,6 +19,8 @@ module llrf_sum (
   output logic        s6_valid,
   output logic [15:0] s6_drive_i,
   output logic [15:0] s6_drive_q,
+  output logic [15:0] s6_polar_drive_i,
+  output logic [15:0] s6_polar_drive_q,
   output logic [15:0] s6_pi_i,
   output logic [15:0] s6_pi_q,
   output logic [15:0] s6_kly_i,
@@ -57,11 +59,32 @@ module llrf_sum (
     end
   endfunction
 
+  // Register the drive once for the output multipliers and once for the polar loop
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s6_drive_i <= 16'd0;
+      s6_drive_q <= 16'd0;
+    end else begin
+      s6_drive_i <= saturate(drive_sum_i);
+      s6_drive_q <= saturate(drive_sum_q);
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s6_polar_drive_i <= 16'd0;
+      s6_polar_drive_q <= 16'd0;
+    end else begin
+      s6_polar_drive_i <= saturate(drive_sum_i);
+      s6_polar_drive_q <= saturate(drive_sum_q);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s6_valid <= 1'b0;
-      s6_drive_i <= 16'd0;
-      s6_drive_q <= 16'd0;
       s6_pi_i <= 16'd0;
       s6_pi_q <= 16'd0;
       s6_kly_i <= 16'd0;
@@ -69,8 +92,6 @@ module llrf_sum (
       s6_position <= 9'd0;
     end else begin
       s6_valid <= s5_valid;
-      s6_drive_i <= saturate(drive_sum_i);
-      s6_drive_q <= saturate(drive_sum_q);
       s6_pi_i <= saturate(pi_sum_i);
       s6_pi_q <= saturate(pi_sum_q);
       s6_kly_i <= s5_kly_i;
