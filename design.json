@@ -52,7 +52,8 @@
       "+test=resets",
       "+test=polar",
       "+test=learning",
-      "+test=align"
+      "+test=align",
+      "+test=scan_mode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -204,6 +204,37 @@ def saturation():
     return registers, 5000, stimulus
 
 
+def limits():
+    signs = ((1, 1), (-1, -1), (1, -1), (-1, 1), (1, 1), (-1, 1), (1, -1))
+
+    def full_scale(sign):
+        return 32767 if sign > 0 else -32768
+
+    def stimulus(n, outputs):
+        if n < QUIET_CYCLES:
+            return IDLE
+        # Hold each probe sign pattern for two turns, so the comb average takes its full-scale value
+        sign_i, sign_q = signs[((n - QUIET_CYCLES) // (2 * TURN)) % len(signs)]
+        cav_i = full_scale(sign_i)
+        cav_q = full_scale(sign_q)
+        return (1, cav_i, cav_q, cav_i, cav_q, 30000, -30000)
+
+    registers = [
+        (KP, pair(1024, 0)),
+        (KI, pair(256, 0)),
+        (COMB_GAIN, pair(8192, 0)),
+        (COMB_COEF01, pair(-32768, -32768)),
+        (COMB_CONFIG, 0),
+        (POLAR_GAIN, pair(65535, 65535)),
+        (POLAR_CONFIG, pair(10, 0)),
+        (POLAR_AMP_LIMIT, pair(0x4000, 0x4400)),
+        (POLAR_PHASE_LIMIT, 2000),
+        (DRIVE_LIMIT, 30000),
+        (CONTROL, PI_ENABLE | COMB_ENABLE | POLAR_ENABLE),
+    ]
+    return registers, QUIET_CYCLES + 12 * TURN, stimulus
+
+
 def comb_dither():
     def stimulus(n, outputs):
         if n < QUIET_CYCLES:
@@ -225,6 +256,7 @@ CASES = {
     "latency": latency,
     "saturation": saturation,
     "comb_dither": comb_dither,
+    "limits": limits,
 }
 
 

@@ -89,6 +89,15 @@ module llrf_tb;
   logic [7:0] test_si = 0;
   logic [7:0] test_so;
 
+  // Follow the clock multiplexers of the design
+  bit functional_clocks = 1;
+  logic dsp_clock;
+  logic evt_clock;
+  logic apb_clock;
+  assign dsp_clock = test_mode ? scan_clk : clk_dsp;
+  assign evt_clock = test_mode ? scan_clk : clk_evt;
+  assign apb_clock = test_mode ? scan_clk : clk_apb;
+
   llrf dut (
     .clk_dsp(clk_dsp),
     .rst_dsp_n(rst_dsp_n),
@@ -135,6 +144,7 @@ module llrf_tb;
 
   // Cycle numbering
   // The release task sets cycle to -3 so that the third clk_dsp edge after release is cycle 0.
+  // In test mode the reset synchronizers are bypassed, so the first edge after release is cycle 0.
   int cycle = -100000;
   int evt_count = 0;
 
@@ -200,7 +210,7 @@ module llrf_tb;
     void'($value$plusargs("period_ns=%f", period_dsp));
     #1.3;
     forever begin
-      clk_dsp = 1;
+      clk_dsp = functional_clocks;
       #(period_dsp / 2.0);
       clk_dsp = 0;
       #(period_dsp / 2.0);
@@ -210,7 +220,7 @@ module llrf_tb;
   initial begin
     #0.37;
     forever begin
-      clk_evt = 1;
+      clk_evt = functional_clocks;
       #(period_evt / 2.0);
       clk_evt = 0;
       #(period_evt / 2.0);
@@ -220,7 +230,7 @@ module llrf_tb;
   initial begin
     #2.9;
     forever begin
-      clk_apb = 1;
+      clk_apb = functional_clocks;
       #10.0;
       clk_apb = 0;
       #10.0;
@@ -237,9 +247,9 @@ module llrf_tb;
     end
   end
 
-  always @(posedge clk_dsp) cycle = cycle + 1;
+  always @(posedge dsp_clock) cycle = cycle + 1;
 
-  always @(posedge clk_evt) evt_count = evt_count + 1;
+  always @(posedge evt_clock) evt_count = evt_count + 1;
 
   // Watchdog
   initial begin
@@ -287,13 +297,89 @@ module llrf_tb;
     return sat16(r);
   endfunction
 
+  // Model the polar CORDIC bit for bit
+  localparam int ATAN [16] = '{8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0};
+
+  function automatic int wrap16(input longint value);
+    return int'($signed(value[15:0]));
+  endfunction
+
+  task automatic vectoring(input int vi, input int vq, output int magnitude, output int angle);
+    int x;
+    int y;
+    int z;
+    int t;
+    x = vi * 4;
+    y = vq * 4;
+    z = 0;
+    if (x < 0) begin
+      t = x;
+      if (y >= 0) begin
+        x = y;
+        y = -t;
+        z = 16384;
+      end else begin
+        x = -y;
+        y = t;
+        z = -16384;
+      end
+    end
+    for (int i = 0; i < 16; i++) begin
+      t = x;
+      if (y >= 0) begin
+        x = x + (y >>> i);
+        y = y - (t >>> i);
+        z = z + ATAN[i];
+      end else begin
+        x = x - (y >>> i);
+        y = y + (t >>> i);
+        z = z - ATAN[i];
+      end
+    end
+    magnitude = x;
+    angle = wrap16(z);
+  endtask
+
+  // Rotate an amplitude by a binary angle into {c_q, c_i}
+  function automatic logic [31:0] rotation(input int amplitude, input int phase);
+    int x;
+    int y;
+    int z;
+    int t;
+    x = int'((longint'(amplitude) * 39797) >>> 14);
+    y = 0;
+    z = phase;
+    if (z > 16384) begin
+      y = x;
+      x = 0;
+      z = z - 16384;
+    end else if (z < -16384) begin
+      y = -x;
+      x = 0;
+      z = z + 16384;
+    end
+    for (int i = 0; i < 16; i++) begin
+      t = x;
+      if (z >= 0) begin
+        x = x - (y >>> i);
+        y = y + (t >>> i);
+        z = z - ATAN[i];
+      end else begin
+        x = x + (y >>> i);
+        y = y - (t >>> i);
+        z = z + ATAN[i];
+      end
+    end
+    return {sat16(longint'(y >>> 2)), sat16(longint'(x >>> 2))};
+  endfunction
+
   // Histories wrap, so only the polar run, which looks back 61 cycles, may run past HISTORY cycles.
   function automatic int slot(input int c);
     return c & (HISTORY - 1);
   endfunction
 
   // Per-cycle drive check and stimulus
-  always @(negedge clk_dsp) begin
+  always @(negedge dsp_clock) begin
     int k;
     int n;
     logic [35:0] expected;
@@ -456,7 +542,7 @@ module llrf_tb;
   end
 
   // APB read data is zero outside a read completion
-  always @(negedge clk_apb) begin
+  always @(negedge apb_clock) begin
     if (monitors_on) begin
       if (!rst_apb_n && (apb_pready !== 1'b0 || apb_prdata !== 32'h0)) fail("APB response while its logic is in reset");
       if (apb_prdata !== 32'h0 && !(apb_psel && apb_penable && !apb_pwrite && apb_pready)) fail($sformatf("apb_prdata %h outside a read completion", apb_prdata));
@@ -468,7 +554,7 @@ module llrf_tb;
   task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
                             output logic [31:0] read_data, output bit error, output int waits, output bit done,
                             input int wait_limit = 400);
-    @(posedge clk_apb);
+    @(posedge apb_clock);
     #1.0;
     apb_psel = 1;
     apb_penable = 0;
@@ -477,7 +563,7 @@ module llrf_tb;
     apb_pwdata = write ? data : 32'h0;
     apb_pstrb = write ? strobe : 4'h0;
     apb_pprot = 3'($urandom_range(7));
-    @(posedge clk_apb);
+    @(posedge apb_clock);
     #1.0;
     apb_penable = 1;
     waits = 0;
@@ -485,7 +571,7 @@ module llrf_tb;
     error = 0;
     read_data = 0;
     forever begin
-      @(negedge clk_apb);
+      @(negedge apb_clock);
       if (!rst_apb_n) break;
       if (apb_pready === 1'b1) begin
         done = 1;
@@ -496,7 +582,7 @@ module llrf_tb;
       waits++;
       if (waits >= wait_limit) break;
     end
-    @(posedge clk_apb);
+    @(posedge apb_clock);
     #1.0;
     apb_psel = 0;
     apb_penable = 0;
@@ -557,32 +643,32 @@ module llrf_tb;
 
   // Wait helpers
   task automatic wait_cycle(input int target);
-    while (cycle < target) @(negedge clk_dsp);
+    while (cycle < target) @(negedge dsp_clock);
   endtask
 
   task automatic wait_cycles(input int count);
-    repeat (count) @(negedge clk_dsp);
+    repeat (count) @(negedge dsp_clock);
   endtask
 
   // Wait until the position model is inside [low, high] so that a commit loads at the next boundary
   // The model position read after a clk_dsp falling edge belongs to the sample of edge cycle + 1.
   task automatic wait_position(input int low, input int high);
     forever begin
-      @(negedge clk_dsp);
+      @(negedge dsp_clock);
       #0.1;
       if (model_pos >= low && model_pos <= high) break;
     end
   endtask
 
   task automatic next_boundary(output int boundary);
-    @(negedge clk_dsp);
+    @(negedge dsp_clock);
     #0.1;
     boundary = cycle + 1 + model_len - model_pos;
   endtask
 
   task automatic wait_after_edge(input int target);
     forever begin
-      @(posedge clk_dsp);
+      @(posedge dsp_clock);
       #0.5;
       if (cycle >= target) break;
     end
@@ -597,7 +683,7 @@ module llrf_tb;
     for (int i = 0; i < count; i++) begin
       evt_strobe = 1;
       evt_code = codes[i];
-      @(posedge clk_evt);
+      @(posedge evt_clock);
       strobe_cycles[i] = cycle;
       #1.0;
     end
@@ -606,14 +692,14 @@ module llrf_tb;
   endtask
 
   task automatic send_events_now(input logic [15:0] code0, input logic [15:0] code1 = 0, input logic [15:0] code2 = 0, input int count = 1);
-    @(posedge clk_evt);
+    @(posedge evt_clock);
     #1.0;
     send_events(code0, code1, code2, count);
   endtask
 
   task automatic wait_evt_count(input int target);
     forever begin
-      @(posedge clk_evt);
+      @(posedge evt_clock);
       #1.0;
       if (evt_count >= target) break;
     end
@@ -629,9 +715,9 @@ module llrf_tb;
   endtask
 
   task automatic release_dsp();
-    @(negedge clk_dsp);
+    @(negedge dsp_clock);
     rst_dsp_n = 1;
-    cycle = -3;
+    cycle = test_mode ? -1 : -3;
     latency_queue.delete();
   endtask
 
@@ -645,15 +731,15 @@ module llrf_tb;
 
   task automatic power_up();
     assert_all_resets();
-    repeat (6) @(posedge clk_apb);
+    repeat (6) @(posedge apb_clock);
     monitors_on = 1;
-    @(negedge clk_evt);
+    @(negedge evt_clock);
     rst_evt_n = 1;
-    @(negedge clk_apb);
+    @(negedge apb_clock);
     rst_apb_n = 1;
     release_dsp();
     wait_cycle(0);
-    repeat (4) @(posedge clk_apb);
+    repeat (4) @(posedge apb_clock);
   endtask
 
   // Capture readback
@@ -788,7 +874,7 @@ module llrf_tb;
     int start;
     int response;
     logic signed [15:0] baseline;
-    watchdog_ns = 1.2e5;
+    watchdog_ns = 2.5e5;
     run_case("latency");
     check(latency_min == latency_max, $sformatf("latency varies from %0d to %0d", latency_min, latency_max));
 
@@ -824,11 +910,98 @@ module llrf_tb;
       $display("impulse latency %0d cycles", response + 1 - start);
     end
     $display("FIGURE latency_cycles %0d", latency_max);
+
+    // Commit a set with comb and polar loops active at constant probes
+    const_cav_i = 16'sd1000;
+    const_cav_q = -16'sd500;
+    const_kly_i = 16'sd3000;
+    const_kly_q = 0;
+    apb_write(A_SETPOINT, {16'd2000, 16'd1500});
+    apb_write(A_KP, {16'd256, 16'd2048});
+    apb_write(A_KI, 32'h0);
+    apb_write(A_COMB_GAIN, {16'd4096, 16'd1024});
+    apb_write(A_COMB_COEF01, {16'd16384, 16'd8192});
+    apb_write(A_COMB_COEF23, {16'd0, 16'd4096});
+    apb_write(A_COMB_COEF4, 32'h0);
+    apb_write(A_COMB_CONFIG, 32'h0000_0003);
+    apb_write(A_FF_GAIN, 32'h0);
+    apb_write(A_FF_CONFIG, 32'h0);
+    apb_write(A_POLAR_GAIN, 32'h0);
+    apb_write(A_POLAR_CONFIG, 32'h0000_000A);
+    apb_write(A_POLAR_AMP_LIMIT, 32'h6000_2AAB);
+    apb_write(A_POLAR_PHASE_LIMIT, 32'd8192);
+    apb_write(A_DRIVE_LIMIT, 32'h6000);
+    apb_write(A_TURN_LENGTH, TURN);
+    apb_write(A_CONTROL, 32'h13);
+    commit();
+    wait_cycles(3 * TURN + 2 * 512);
+    begin
+      logic signed [15:0] steady_i;
+      logic signed [15:0] steady_q;
+      int first;
+      logic [31:0] value;
+
+      // Stage a different value in every register, without a commit
+      first = cycle - TURN;
+      steady_i = obs_i[slot(cycle - 1)];
+      steady_q = obs_q[slot(cycle - 1)];
+      $display("latency: steady drive %0d %0d before the staged writes", steady_i, steady_q);
+      apb_write(A_SETPOINT, {16'd500, 16'd3000});
+      apb_write(A_KP, {16'd1024, 16'd4096});
+      apb_write(A_KI, {16'hFFC0, 16'd64});
+      apb_write(A_COMB_GAIN, {16'd1024, 16'd8192});
+      apb_write(A_COMB_COEF01, {16'd1000, 16'd30000});
+      apb_write(A_COMB_COEF23, {16'd0, 16'hC000});
+      apb_write(A_COMB_COEF4, 32'h0000_4000);
+      apb_write(A_COMB_CONFIG, 32'h0000_0210);
+      apb_write(A_FF_GAIN, 32'h7FFF_7FFF);
+      apb_write(A_FF_CONFIG, 32'd20);
+      apb_write(A_POLAR_GAIN, 32'hFFFF_FFFF);
+      apb_write(A_POLAR_CONFIG, 32'h0001_0020);
+      apb_write(A_POLAR_AMP_LIMIT, 32'h3000_3000);
+      apb_write(A_POLAR_PHASE_LIMIT, 32'd100);
+      apb_write(A_DRIVE_LIMIT, 32'h0100);
+      apb_write(A_TURN_LENGTH, 32'd400);
+      apb_write(A_CONTROL, 32'h1F);
+
+      // Compare over more than a turn and a polar period after the last write
+      wait_cycles(TURN + 2 * 512);
+      for (int c = first; c < cycle - 1; c++) begin
+        if (obs_i[slot(c)] != steady_i || obs_q[slot(c)] != steady_q) begin
+          fail($sformatf("drive %0d %0d in cycle %0d after staged writes without a commit, steady %0d %0d",
+               obs_i[slot(c)], obs_q[slot(c)], c, steady_i, steady_q));
+          break;
+        end
+      end
+      apb_read(A_POSITION, value);
+      check(value[25:16] == TURN, $sformatf("length %0d after staging 400 without a commit", value[25:16]));
+      $display("latency: drive steady for %0d cycles with staged writes", cycle - 1 - first);
+
+      // Commit, which takes the staged set
+      model_len_next = 400;
+      commit();
+      wait_cycles(2 * 512);
+      apb_read(A_POSITION, value);
+      check(value[25:16] == 400, $sformatf("length %0d after the commit of 400", value[25:16]));
+      for (int c = cycle - 400; c < cycle - 1; c++) begin
+        if (obs_i[slot(c)] > 256 || obs_i[slot(c)] < -256 || obs_q[slot(c)] > 256 || obs_q[slot(c)] < -256) begin
+          fail($sformatf("drive %0d %0d in cycle %0d beyond the committed limit 256", obs_i[slot(c)], obs_q[slot(c)], c));
+          break;
+        end
+      end
+      check(obs_i[slot(cycle - 2)] != steady_i || obs_q[slot(cycle - 2)] != steady_q, "drive unchanged by the commit");
+      $display("latency: commit took the staged set, drive %0d %0d", obs_i[slot(cycle - 2)], obs_q[slot(cycle - 2)]);
+    end
   endtask
 
   task automatic run_saturation();
-    watchdog_ns = 1.2e5;
+    watchdog_ns = 2.5e5;
     run_case("saturation");
+
+    // Reset and run the mirrored case, which reaches the other integrator and polar limits
+    // Step off the clock edge so that the drive monitor never samples the reset in the same time step.
+    #0.5;
+    run_case("limits");
   endtask
 
   task automatic run_comb_dither();
@@ -1015,6 +1188,81 @@ module llrf_tb;
       end
     end
     $display("apb: turn length clamp checked");
+
+    // Pin the polar state at its limits with a constant klystron vector at +90 degrees
+    stim_mode = STIM_CONST;
+    const_valid = 1;
+    const_cav_i = -16'sd1000;
+    const_cav_q = 0;
+    const_kly_i = 0;
+    const_kly_q = 16'sd8000;
+    apb_write(A_SETPOINT, 32'h0);
+    apb_write(A_KP, 32'h0000_0800);
+    apb_write(A_POLAR_GAIN, 32'hFFFF_0000);
+    apb_write(A_POLAR_CONFIG, 32'h0000_0008);
+    apb_write(A_POLAR_AMP_LIMIT, 32'h3000_3000);
+    apb_write(A_POLAR_PHASE_LIMIT, 32'd300);
+    apb_write(A_CONTROL, 32'h11);
+    commit();
+    wait_cycles(8 * 512);
+
+    // Freeze the capture and leave an offset, so every readback register holds its own value
+    send_events_now(CODE_FAULT);
+    wait_cycles(30);
+    send_events_now(CODE_MARKER);
+    wait_cycles(30);
+    begin
+      int order [5][6] = '{'{0, 1, 2, 3, 4, 5}, '{5, 4, 3, 2, 1, 0}, '{2, 0, 4, 1, 5, 3}, '{3, 5, 1, 4, 0, 2}, '{4, 2, 5, 0, 3, 1}};
+      logic [15:0] readback [6] = '{A_STATUS, A_TURN_OFFSET, A_CAPTURE_LAST, A_POLAR_CORRECTION, A_POLAR_STATE, A_POSITION};
+      logic [31:0] expected_value [6];
+      int offset;
+      int last0;
+      int position_cycle;
+      int position_value;
+
+      // Take the offset and capture addresses from their first readings
+      apb_read(A_TURN_OFFSET, value);
+      check(value[31:10] == 0, $sformatf("TURN_OFFSET %h has reserved bits set", value));
+      offset = int'($signed(value[9:0]));
+      expected_value[1] = value;
+      apb_read(A_CAPTURE_LAST, value);
+      last0 = value[8:0];
+      expected_value[2] = {7'd0, 9'(wrap_position(last0 - 7, TURN)), 7'd0, 9'(last0)};
+      check(last0 < TURN && value == expected_value[2], $sformatf("CAPTURE_LAST %h", value));
+      expected_value[0] = 32'h04 | ((offset > 1 || offset < -1) ? 32'h10 : 32'h0);
+      expected_value[3] = rotation(16'h3000, -300);
+      expected_value[4] = {16'(-300), 16'h3000};
+      $display("apb: readback values %h %h %h %h %h, offset %0d", expected_value[0], expected_value[1], expected_value[2],
+               expected_value[3], expected_value[4], offset);
+
+      // Read the six registers in several orders
+      position_cycle = -1;
+      position_value = 0;
+      foreach (order[round]) begin
+        foreach (order[round][i]) begin
+          int index;
+          index = order[round][i];
+          apb_access(0, readback[index], 0, 0, value, error, waits, done);
+          check(done && !error, $sformatf("readback %h: done %b error %b", readback[index], done, error));
+          if (readback[index] == A_POSITION) begin
+            check(value[31:26] == 0 && value[15:9] == 0 && value[25:16] == TURN && value[8:0] < TURN,
+                  $sformatf("POSITION %h in round %0d", value, round));
+            if (position_cycle >= 0) begin
+              int advance;
+              advance = wrap_position(int'(value[8:0]) - position_value, TURN) + TURN * ((cycle - position_cycle) / TURN);
+              check(advance >= cycle - position_cycle - 10 && advance <= cycle - position_cycle + 10,
+                    $sformatf("position advanced %0d in %0d cycles", advance, cycle - position_cycle));
+            end
+            position_cycle = cycle;
+            position_value = value[8:0];
+          end else begin
+            check(value == expected_value[index], $sformatf("readback %h reads %h in round %0d, expected %h",
+                  readback[index], value, round, expected_value[index]));
+          end
+        end
+        $display("apb: readback round %0d checked", round);
+      end
+    end
   endtask
 
   // Status helpers
@@ -1075,7 +1323,7 @@ module llrf_tb;
   // Send a marker timed so that its offset comes out near target
   task automatic marker_at(input int target);
     forever begin
-      @(negedge clk_dsp);
+      @(negedge dsp_clock);
       #0.1;
       if (aligned_position(cycle + 1 + align_latency) == wrap_position(target, TURN)) break;
     end
@@ -1151,6 +1399,9 @@ module llrf_tb;
       apb_read(A_POSITION, value);
       lag = wrap_position(aligned_position(cycle) - int'(value[8:0]), TURN);
       if (i == 0) first_lag = lag;
+
+      // Readback words are taken when clk_dsp serves the request and then held, so they are at least three clk_apb edges old here.
+      check(lag >= 7, $sformatf("POSITION only %0d cycles behind the aligned count: readback word not held", lag));
       check(lag >= first_lag - 2 && lag <= first_lag + 2, $sformatf("POSITION %0d in cycle %0d, %0d cycles behind the aligned count, first %0d",
             value[8:0], cycle, lag, first_lag));
       $display("events: marker %0d on time in cycle %0d, offset %0d, POSITION %0d cycles behind", i, strobe_cycles[0], offset, lag);
@@ -1238,11 +1489,61 @@ module llrf_tb;
     end
     $display("events: realignment checked");
 
+    // Find a marker phase that the free-running count sees at position 0
+    // Set 500 clk_evt cycles to exactly one turn of clk_dsp, so the phase holds from marker to marker.
+    period_evt = period_dsp * TURN / 500.0;
+    begin
+      int target;
+      int zeros;
+      bit sweep_seen;
+      int polls;
+      int start;
+      target = evt_count + 100;
+      zeros = 0;
+      for (int i = 0; i < 12 && zeros < 2; i++) begin
+        wait_evt_count(target - 1);
+        send_events(CODE_MARKER, 0, 0, 1);
+        wait_cycles(30);
+        read_offset(offset);
+        zeros = (offset == 0) ? zeros + 1 : 0;
+        target += 500 - offset;
+      end
+      check(zeros == 2, "no marker phase with offset 0 found");
+
+      // Arm, then send the marker at that phase, which must not start a sweep
+      apb_write(A_CONTROL, control | 32'h100);
+      commit();
+      expect_status(ST_ARMED, 1, "armed");
+      while (target <= evt_count + 20) target += 500;
+      wait_evt_count(target - 1);
+      send_events(CODE_MARKER, 0, 0, 1);
+      sweep_seen = 0;
+      polls = 0;
+      start = cycle;
+      fork
+        begin
+          wait_evt_count(target + 500 - 1);
+          send_events(CODE_MARKER, 0, 0, 1);
+        end
+        while (cycle < start + 600) begin
+          read_status(value);
+          polls++;
+          if (value[ST_SWEEP]) sweep_seen = 1;
+        end
+      join
+      check(!sweep_seen, "sweep started by an alignment that kept the count");
+      check(value[ST_ALIGNED] && !value[ST_ARMED], $sformatf("STATUS %h after the alignment at position 0", value));
+      read_offset(offset);
+      check(offset == 0, $sformatf("offset %0d for the marker after the alignment at position 0", offset));
+      $display("events: alignment at position 0, no sweep in %0d STATUS reads over %0d cycles", polls, cycle - start);
+    end
+    period_evt = 8.0;
+
     // Send two markers on consecutive cycles, so the second arrives before the first is acknowledged
     expect_status(ST_OVERRUN, 0, "marker_overrun");
     marker_at(100);
     wait_cycles(TURN / 2);
-    @(posedge clk_evt);
+    @(posedge evt_clock);
     #1.0;
     send_events(CODE_MARKER, CODE_MARKER, 0, 2);
     wait_cycles(30);
@@ -1344,7 +1645,7 @@ module llrf_tb;
 
   task automatic pulse_dsp_reset(input int hold);
     assert_dsp();
-    repeat (hold) @(posedge clk_dsp);
+    repeat (hold) @(posedge dsp_clock);
     release_dsp();
   endtask
 
@@ -1372,14 +1673,14 @@ module llrf_tb;
     for (int count = 1; count <= 2; count++) begin
       for (int i = 0; i < count; i++) begin
         send_events_now(CODE_MARKER);
-        repeat (40) @(posedge clk_evt);
+        repeat (40) @(posedge evt_clock);
         send_events_now(CODE_FAULT);
-        repeat (40) @(posedge clk_evt);
+        repeat (40) @(posedge evt_clock);
       end
       fork
         apb_access(0, A_KP, 0, 0, value, error, waits, done);
         begin
-          repeat (2) @(posedge clk_apb);
+          repeat (2) @(posedge apb_clock);
           #3.0;
           assert_dsp();
         end
@@ -1387,13 +1688,15 @@ module llrf_tb;
       check(done && !error && value == 32'h800, "staged read across a dsp reset");
       apb_access(0, A_STATUS, 0, 0, value, error, waits, done);
       check(done && error, "readback accepted while the dsp logic is in reset");
+      check(waits == 0, $sformatf("readback refused after %0d wait states while the dsp logic is in reset", waits));
       apb_access(1, A_COMMIT, 1, 4'hF, value, error, waits, done);
       check(done && error, "commit accepted while the dsp logic is in reset");
+      check(waits == 0, $sformatf("commit refused after %0d wait states while the dsp logic is in reset", waits));
       send_events_now(CODE_FAULT);
-      repeat (10) @(posedge clk_dsp);
+      repeat (10) @(posedge dsp_clock);
       release_dsp();
       wait_cycle(0);
-      repeat (4) @(posedge clk_evt);
+      repeat (4) @(posedge evt_clock);
       #1.0;
       wait_cycles(100);
       read_status(value);
@@ -1409,7 +1712,7 @@ module llrf_tb;
     // An event in the first cycles after the dsp reset ends arrives once
     pulse_dsp_reset(8);
     wait_cycle(0);
-    repeat (3) @(posedge clk_evt);
+    repeat (3) @(posedge evt_clock);
     #1.0;
     send_events(CODE_FAULT, 0, 0, 1);
     wait_cycles(30);
@@ -1430,17 +1733,17 @@ module llrf_tb;
     for (int count = 1; count <= 2; count++) begin
       for (int i = 0; i < count; i++) begin
         send_events_now(CODE_MARKER);
-        repeat (60) @(posedge clk_evt);
+        repeat (60) @(posedge evt_clock);
       end
       read_offset(offset_before);
-      @(posedge clk_evt);
+      @(posedge evt_clock);
       #2.0;
       rst_evt_n = 0;
-      repeat (3) @(posedge clk_evt);
+      repeat (3) @(posedge evt_clock);
       #1.0;
       send_events(CODE_FAULT, CODE_MARKER, 0, 2);
-      repeat (5) @(posedge clk_evt);
-      @(negedge clk_evt);
+      repeat (5) @(posedge evt_clock);
+      @(negedge evt_clock);
       rst_evt_n = 1;
       wait_cycles(100);
       read_status(value);
@@ -1450,12 +1753,12 @@ module llrf_tb;
       check_drive(cycle - 200, cycle, -1000, "drive across evt reset");
 
       // First evt cycle after the reset ends
-      @(negedge clk_evt);
+      @(negedge evt_clock);
       rst_evt_n = 0;
-      repeat (2) @(posedge clk_evt);
-      @(negedge clk_evt);
+      repeat (2) @(posedge evt_clock);
+      @(negedge evt_clock);
       rst_evt_n = 1;
-      repeat (2) @(posedge clk_evt);
+      repeat (2) @(posedge evt_clock);
       #1.0;
       send_events(CODE_MARKER, CODE_FAULT, 0, 2);
       wait_cycles(30);
@@ -1474,8 +1777,8 @@ module llrf_tb;
     fork
       apb_access(0, A_STATUS, 0, 0, value, error, waits, done);
       begin
-        @(posedge clk_apb);
-        @(posedge clk_apb);
+        @(posedge apb_clock);
+        @(posedge apb_clock);
         #3.0;
         rst_apb_n = 0;
       end
@@ -1484,9 +1787,9 @@ module llrf_tb;
     send_events_now(CODE_MARKER);
     apb_access(0, A_ID, 0, 0, value, error, waits, done, 8);
     check(!done, "access accepted while the apb logic is in reset");
-    @(negedge clk_apb);
+    @(negedge apb_clock);
     rst_apb_n = 1;
-    @(posedge clk_apb);
+    @(posedge apb_clock);
     apb_access(0, A_STATUS, 0, 0, value, error, waits, done);
     check(done && !error, "first readback after the apb reset");
     apb_read(A_KP, value);
@@ -1506,10 +1809,10 @@ module llrf_tb;
       model_len_next = 512;
       wait_after_edge(boundary + shift);
       rst_apb_n = 0;
-      repeat (4) @(posedge clk_apb);
-      @(negedge clk_apb);
+      repeat (4) @(posedge apb_clock);
+      @(negedge apb_clock);
       rst_apb_n = 1;
-      @(posedge clk_apb);
+      @(posedge apb_clock);
       apb_read(A_COMMIT, value);
       check(value[2:0] == 0, $sformatf("COMMIT %h after apb reset", value));
       apb_read(A_POSITION, value);
@@ -1532,17 +1835,17 @@ module llrf_tb;
     fork
       apb_access(0, A_POSITION, 0, 0, value, error, waits, done);
       begin
-        @(posedge clk_apb);
-        @(posedge clk_apb);
+        @(posedge apb_clock);
+        @(posedge apb_clock);
         #2.0;
         assert_dsp();
-        repeat (12) @(posedge clk_dsp);
+        repeat (12) @(posedge dsp_clock);
         release_dsp();
       end
     join
     check(done && error, $sformatf("readback across a dsp reset: done %b error %b", done, error));
     wait_cycle(0);
-    repeat (3) @(posedge clk_apb);
+    repeat (3) @(posedge apb_clock);
     apb_access(0, A_POSITION, 0, 0, value, error, waits, done);
     check(done && !error, "first readback after the dsp reset");
     $display("resets: dsp reset during a readback checked");
@@ -1555,7 +1858,7 @@ module llrf_tb;
     wait_cycles(30);
     pulse_dsp_reset(6);
     wait_cycle(10);
-    repeat (4) @(posedge clk_apb);
+    repeat (4) @(posedge apb_clock);
     apb_read(A_COMMIT, value);
     check(value[2:0] == 3'b100, $sformatf("COMMIT %h after dsp reset during a pending commit", value));
     apb_read(A_POSITION, value);
@@ -1582,7 +1885,7 @@ module llrf_tb;
     int previous_amplitude;
     int previous_phase;
     logic [31:0] hold_correction;
-    watchdog_ns = 6.0e6;
+    watchdog_ns = 8.0e6;
     stim_mode = STIM_POLAR;
     noise_amplitude = 300;
     power_up();
@@ -1660,6 +1963,78 @@ module llrf_tb;
       check($signed(value[15:0]) >= int'(real'(amplitude) * $cos(angle)) - 8 && $signed(value[15:0]) <= int'(real'(amplitude) * $cos(angle)) + 8 &&
             $signed(value[31:16]) >= int'(real'(amplitude) * $sin(angle)) - 8 && $signed(value[31:16]) <= int'(real'(amplitude) * $sin(angle)) + 8,
             $sformatf("POLAR_CORRECTION %h for amplitude %0d phase %0d", value, amplitude, phase));
+    end
+
+    // Turn the klystron to 0.9 at +150 degrees and restart the loop from unity with a wide phase limit
+    polar_gain_i = -0.9 * 0.866025404;
+    polar_gain_q = 0.9 * 0.5;
+    apb_write(A_POLAR_GAIN, 32'hFFFF_4000);
+    apb_write(A_POLAR_PHASE_LIMIT, 32'd32767);
+    apb_write(A_CONTROL, 32'h01);
+    commit();
+    wait_cycles(2 * 512);
+    apb_read(A_POLAR_STATE, value);
+    check(value == 32'h0000_4000, $sformatf("POLAR_STATE %h with the loop off", value));
+    apb_write(A_CONTROL, 32'h11);
+    commit();
+
+    // Follow the integrators exactly, with a_d fixed at the P term (20000, 0) and a_k summed from the probes
+    // The commit loads at the boundary before its done, so the first enabled update is at the end of that period.
+    begin
+      longint amp_acc;
+      longint ph_acc;
+      int mag_d;
+      int ph_d;
+      int mag_k;
+      int ph_k;
+      int first;
+      int below;
+      longint sum_i;
+      longint sum_q;
+      real angle;
+      first = (TURN * (cycle / TURN)) / 512;
+      amp_acc = 16384 << 8;
+      ph_acc = 0;
+      below = 0;
+      vectoring(20000, 0, mag_d, ph_d);
+      for (int j = first; j < first + 320 && below < 8; j++) begin
+        wait_cycle(512 * j + 64 + 256 + 2);
+        sum_i = 0;
+        sum_q = 0;
+        for (int n = 512 * j + 64; n < 512 * j + 64 + 256; n++) begin
+          sum_i += longint'(in_kly_i[slot(n)]);
+          sum_q += longint'(in_kly_q[slot(n)]);
+        end
+        vectoring(int'(sum_i >>> 8), int'(sum_q >>> 8), mag_k, ph_k);
+        if ((mag_d >>> 2) >= 2000 && (mag_k >>> 2) >= 2000) begin
+          amp_acc += (longint'(mag_d - mag_k) * 16384) >>> 16;
+          if (amp_acc < longint'(16'h2AAB) << 8) amp_acc = longint'(16'h2AAB) << 8;
+          if (amp_acc > longint'(16'h6000) << 8) amp_acc = longint'(16'h6000) << 8;
+          ph_acc += (longint'(wrap16(ph_d - ph_k)) * 65535) >>> 16;
+          if (ph_acc < -(longint'(32767) << 8)) ph_acc = -(longint'(32767) << 8);
+          if (ph_acc > longint'(32767) << 8) ph_acc = longint'(32767) << 8;
+        end
+        wait_cycle(512 * (j + 1) + 200);
+        apb_read(A_POLAR_STATE, value);
+        check(value == {16'(ph_acc >>> 8), 16'(amp_acc >>> 8)}, $sformatf("POLAR_STATE %h in period %0d, expected amplitude %0d phase %0d",
+              value, j - first, amp_acc >>> 8, ph_acc >>> 8));
+        phase = int'($signed(value[31:16]));
+        amplitude = value[15:0];
+        apb_read(A_POLAR_CORRECTION, value);
+        check(value == rotation(int'(amp_acc >>> 8), int'(ph_acc >>> 8)), $sformatf("POLAR_CORRECTION %h in period %0d, expected %h",
+              value, j - first, rotation(int'(amp_acc >>> 8), int'(ph_acc >>> 8))));
+        if (phase < -16384) below++;
+        if ((j - first) % 32 == 0) $display("polar: +150 degrees, period %0d amplitude %0d phase %0d", j - first, amplitude, phase);
+      end
+      check(below >= 8, $sformatf("phase %0d not below -16384 after the plant turned to +150 degrees", phase));
+
+      // Check the correction against the amplitude and phase within the CORDIC residual
+      // Angle steps end at 1 of 65536, and x, y lose 2 LSB in the final shift, so 8 LSB covers both.
+      angle = real'(phase) * 2.0 * 3.14159265358979 / 65536.0;
+      check($signed(value[15:0]) >= int'(real'(amplitude) * $cos(angle)) - 8 && $signed(value[15:0]) <= int'(real'(amplitude) * $cos(angle)) + 8 &&
+            $signed(value[31:16]) >= int'(real'(amplitude) * $sin(angle)) - 8 && $signed(value[31:16]) <= int'(real'(amplitude) * $sin(angle)) + 8,
+            $sformatf("POLAR_CORRECTION %h for amplitude %0d phase %0d", value, amplitude, phase));
+      $display("polar: phase %0d (%0.1f degrees) amplitude %0d, correction %h", phase, real'(phase) * 360.0 / 65536.0, amplitude, value);
     end
   endtask
 
@@ -1791,6 +2166,86 @@ module llrf_tb;
     $display("align: feedforward zero from %0d cycles after the marker", cleared - marker);
   endtask
 
+  // Run the whole design from scan_clk
+  task automatic run_scan_mode();
+    logic [31:0] value;
+    bit error;
+    bit done;
+    int waits;
+    int start;
+    int response;
+    watchdog_ns = 3.0e5;
+    stim_mode = STIM_CONST;
+    const_valid = 1;
+    const_cav_i = 0;
+    const_cav_q = 0;
+
+    // Enter test mode under reset, then stop the functional clocks low
+    assert_all_resets();
+    repeat (2) @(posedge scan_clk);
+    #3.0;
+    test_mode = 1;
+    functional_clocks = 0;
+    repeat (4) @(posedge scan_clk);
+    check(clk_dsp === 1'b0 && clk_evt === 1'b0 && clk_apb === 1'b0, "functional clocks not stopped low");
+    monitors_on = 1;
+
+    // Release apb and read ID in the first cycles after the reset port rises
+    @(negedge evt_clock);
+    rst_evt_n = 1;
+    @(negedge apb_clock);
+    rst_apb_n = 1;
+    apb_access(0, A_ID, 0, 0, value, error, waits, done);
+    check(done && !error && value == 32'h4C4C_5246 && waits == 0,
+          $sformatf("ID in test mode: done %b error %b data %h after %0d wait states", done, error, value, waits));
+    $display("scan_mode: ID read at the second scan_clk edge after the apb reset");
+
+    // Release dsp, whose first edge is cycle 0, so the first valid drive follows edge 8
+    release_dsp();
+    wait_cycle(12);
+    #0.2;
+    check(obs_valid[7] === 1'b0 && obs_valid[8] === 1'b1, $sformatf("drive_valid %b after edge 7 and %b after edge 8 of scan_clk",
+          obs_valid[7], obs_valid[8]));
+    $display("scan_mode: first valid drive after scan_clk edge 8 from the dsp reset release");
+
+    // Stage and commit a proportional loop
+    apb_write(A_SETPOINT, 32'h0);
+    apb_write(A_KP, 32'h0000_0800);
+    apb_write(A_CONTROL, 32'h1);
+    apb_read(A_KP, value);
+    check(value == 32'h800, $sformatf("staged KP %h in test mode", value));
+    commit();
+    apb_read(A_POSITION, value);
+    check(value[25:16] == TURN, $sformatf("POSITION %h in test mode", value));
+    $display("scan_mode: commit done in cycle %0d", cycle);
+
+    // Send an impulse through the proportional path
+    start = cycle + 20;
+    impulse_value = 16'sd1000;
+    impulse_cycle = start;
+    wait_cycle(start + 40);
+    response = -1;
+    for (int c = start; c < start + 40; c++) begin
+      if (obs_i[c] != 0) begin
+        response = c;
+        break;
+      end
+    end
+    check(response >= 0, "no response to the impulse in test mode");
+    if (response >= 0) begin
+      check(response + 1 - start == 9, $sformatf("impulse latency %0d scan_clk cycles", response + 1 - start));
+      check(obs_i[response] == -16'sd1000 && obs_i[response + 1] == 0, $sformatf("impulse response %0d then %0d", obs_i[response], obs_i[response + 1]));
+      $display("scan_mode: impulse latency %0d scan_clk cycles", response + 1 - start);
+    end
+
+    // Freeze the capture with a fault event
+    expect_status(ST_FROZEN, 0, "frozen before the fault");
+    send_events_now(CODE_FAULT);
+    wait_cycles(20);
+    expect_status(ST_FROZEN, 1, "frozen after the fault");
+    $display("scan_mode: fault froze the capture");
+  endtask
+
   // Run selection
   initial begin
     rst_dsp_n = 1;
@@ -1811,6 +2266,7 @@ module llrf_tb;
       "polar": run_polar();
       "learning": run_learning();
       "align": run_align();
+      "scan_mode": run_scan_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);
