@@ -1,0 +1,98 @@
+# Verona-LLRF flow settings
+export LLRF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# Design
+export DESIGN_NAME = llrf
+export DESIGN_NICKNAME = llrf
+export PLATFORM = ihp-sg13g2
+export NUM_CORES ?= 4
+
+# Macros
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+
+# Corners
+# Setup is repaired at the slow corner and hold at both, with the macros'
+# views at each.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+# Constraints
+# One file closes both modes. The flow writes its own copy at each stage,
+# so the clock tree stage reads the original again under its own name.
+export SDC_FILE = $(LLRF_ROOT)/constraints/llrf_flow.sdc
+export LLRF_FLOW_SDC = $(SDC_FILE)
+export SKIP_REPORT_METRICS = 1
+
+# Synthesis
+# The ABC area script gives faster logic on this kit than the speed script.
+# The RTL instantiates its clock gates and test multiplexers, and flattening
+# keeps them.
+export VERILOG_FILES ?= $(sort $(wildcard $(LLRF_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export SYNTH_ARGS = -booth
+
+# Floorplan
+# The synthesized cells and macros fill 56% of the core. ORFS takes the
+# aspect ratio as height over width; 0.66 rather than 1/1.5 makes the die,
+# with its 17.5 um margin, 1.5 times as wide as it is high.
+export PRE_FLOORPLAN_TCL = $(LLRF_ROOT)/flow/netlist.tcl
+export CORE_UTILIZATION = 56
+export CORE_ASPECT_RATIO = 0.66
+export CORE_MARGIN = 17.5
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(LLRF_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL = $(LLRF_ROOT)/flow/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(LLRF_ROOT)/flow/floorplan.tcl
+export IO_CONSTRAINTS = $(LLRF_ROOT)/flow/io.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+# Scan and power grid
+# Flops are swapped for scan flops before the grid is built.
+export PRE_PDN_TCL = $(LLRF_ROOT)/flow/scan.tcl
+export PDN_TCL = $(LLRF_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(LLRF_ROOT)/flow/pdn.tcl
+
+# Placement
+# Chains are stitched once the cells have a place. The cells fill about
+# 45% of the area that macros and halos leave; a target density of 0.55
+# keeps them near their nets without crowding the pin edges.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LLRF_ROOT)/flow/scan.tcl
+export PLACE_DENSITY = 0.55
+
+# Legalization reach
+# Global placement leaves some tie cells of macro inputs inside the macros
+# and their pin halos, up to 260 um from the nearest free row.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {300 100}
+
+# Clock tree
+# The kit's fanout limit of 8 binds the tree too, at the leaves and along
+# the root. The constraints are read again once the tree is built, and
+# timing is repaired at global routing (see flow/cts.tcl).
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(LLRF_ROOT)/flow/halos.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LLRF_ROOT)/flow/cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# Routing
+# Global routing repairs setup at the slow corner and hold at both.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(LLRF_ROOT)/flow/route.tcl
+
+# Fill
+# Decap cells placed after routing break spacing to the wires.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

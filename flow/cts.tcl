@@ -1,0 +1,8 @@
+# Verona-LLRF constraints after the clock tree
+# Port budgets count from the built tree's mean arrival and the scan trees
+# get their own clocks, so the constraints are read again here and written
+# with this stage. Timing is repaired at global routing, in a fresh session:
+# clock groups read again in the session that built the tree are not
+# applied by the timer, which then times functional against scan clocks.
+set ::clock_tree_built 1
+read_sdc $::env(LLRF_FLOW_SDC)

@@ -1,0 +1,278 @@
+# Verona-LLRF floorplan and scan check
+
+set misses 0
+
+proc miss {message} {
+  puts "check: MISS $message"
+  incr ::misses
+}
+
+proc pass {message} {
+  puts "check: ok   $message"
+}
+
+# Inputs
+foreach name {CHECK_DB CHECK_FLOORPLAN_DB CHECK_CONFIG} {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    puts "check: MISS input $name is not set or not readable"
+    exit 1
+  }
+}
+
+# Utilization at the floorplan
+set floorplan [odb::dbDatabase_create]
+odb::read_db $floorplan $::env(CHECK_FLOORPLAN_DB)
+set block [[$floorplan getChip] getBlock]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] / $dbu * [$core dy] / $dbu}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [$master getWidth] / $dbu * [$master getHeight] / $dbu}]
+}
+set utilization [expr {100.0 * $cell_area / $core_area}]
+set message [format "utilization at the floorplan %.2f%% (cells and macros %.0f um2, core %.0f um2)" $utilization $cell_area $core_area]
+if {abs($utilization - 56.0) <= 1.0} { pass $message } else { miss "$message, planned 56%" }
+odb::dbDatabase_destroy $floorplan
+
+# Placed database
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+puts "check: reading $::env(CHECK_DB)"
+
+# Die shape
+set ratio [expr {double([$die dx]) / [$die dy]}]
+set message [format "die %.1f x %.1f um, width over height %.3f" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] $ratio]
+if {abs($ratio / 1.5 - 1.0) <= 0.02} { pass $message } else { miss "$message, planned 1.5" }
+
+# Macros by instance path
+set plan {
+  u_comb.u_error_hist.u_macro R90 east
+  u_comb.u_output_hist.u_macro R270 west
+  u_ff.u_table_i.u_macro MX north
+  u_ff.u_table_q.u_macro MX north
+  u_capture.u_buffer0.u_macro R0 south
+  u_capture.u_buffer1.u_macro R0 south
+}
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macros [string map {"\\" "" "/" "."} [$inst getName]] $inst
+  } elseif {[$inst isPlaced]} {
+    lappend cells $inst
+  }
+}
+if {[dict size $macros] == 6} { pass "six macros" } else { miss "[dict size $macros] macros, six planned" }
+
+# Orientation, grid and core of each macro
+set row [lindex [$block getRows] 0]
+set site_width [[$row getSite] getWidth]
+set row_height [[$row getSite] getHeight]
+set grid [expr {round([[$block getTech] getManufacturingGrid])}]
+set halo [expr {round(40 * $dbu)}]
+set keepouts {}
+foreach {path orient side} $plan {
+  if {![dict exists $macros $path]} {
+    miss "$path not found"
+    continue
+  }
+  set inst [dict get $macros $path]
+  set box [$inst getBBox]
+  set where [format "(%.2f, %.2f)" [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]]
+  if {[$inst getOrient] eq $orient} { pass "$path $orient at $where" } else { miss "$path is [$inst getOrient], planned $orient" }
+  if {![$inst isFixed]} { miss "$path is not fixed" }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} { miss "$path off the manufacturing grid" }
+  if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
+    miss "$path off the placement grid"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    miss "$path outside the core"
+  }
+  foreach term [$inst getITerms] {
+    set type [[$term getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} continue
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      miss "$path/[[$term getMTerm] getName] has no supply net"
+    }
+  }
+  switch $side {
+    south { lappend keepouts [list $path [$box xMin] [expr {[$box yMin] - $halo}] [$box xMax] [$box yMin]] }
+    north { lappend keepouts [list $path [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $halo}]] }
+    east { lappend keepouts [list $path [$box xMax] [$box yMin] [expr {[$box xMax] + $halo}] [$box yMax]] }
+    west { lappend keepouts [list $path [expr {[$box xMin] - $halo}] [$box yMin] [$box xMin] [$box yMax]] }
+  }
+  lappend keepouts [list "$path body" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Macro overlaps
+set names [dict keys $macros]
+for {set i 0} {$i < [llength $names]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $names]} {incr j} {
+    set a [[dict get $macros [lindex $names $i]] getBBox]
+    set b [[dict get $macros [lindex $names $j]] getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      miss "[lindex $names $i] overlaps [lindex $names $j]"
+    }
+  }
+}
+
+# Halos and macro bodies free of standard cells
+foreach keepout $keepouts {
+  lassign $keepout name lx ly ux uy
+  set inside 0
+  foreach inst $cells {
+    set box [$inst getBBox]
+    if {[$box xMin] < $ux && $lx < [$box xMax] && [$box yMin] < $uy && $ly < [$box yMax]} {
+      incr inside
+    }
+  }
+  if {$inside} { miss "$inside cells in the keep-out of $name" } else { pass "keep-out of $name clear" }
+}
+
+# Supply grid
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -floorplanning} result]} {
+    miss "supply $net: $result"
+  } else {
+    pass "supply $net reaches every macro"
+  }
+}
+
+# Pin edges by interface
+set edges {
+  probe_* west drive_* east evt_* north apb_* north clk_evt north clk_apb north
+  rst_evt_n north rst_apb_n north clk_dsp south rst_dsp_n south test_* south scan_clk south
+}
+set placed_pins 0
+set wrong 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] eq "POWER" || [$bterm getSigType] eq "GROUND"} continue
+  set planned ""
+  foreach {pattern side} $edges {
+    if {[string match $pattern $name]} {
+      set planned $side
+      break
+    }
+  }
+  if {$planned eq ""} {
+    miss "port $name has no planned edge"
+    continue
+  }
+  set box ""
+  foreach pin [$bterm getBPins] {
+    set box [$pin getBBox]
+  }
+  if {$box eq "" || [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    miss "port $name is not placed"
+    continue
+  }
+  incr placed_pins
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set side [expr {$x <= [$core xMin] ? "west" : $x >= [$core xMax] ? "east" : $y <= [$core yMin] ? "south" : $y >= [$core yMax] ? "north" : "inside"}]
+  if {$side ne $planned} {
+    miss "port $name on the $side edge, planned $planned"
+    incr wrong
+  }
+}
+if {!$wrong} { pass "$placed_pins ports on their planned edges" }
+
+# Probe and drive below the histories
+foreach {pattern path} {probe_* u_comb.u_error_hist.u_macro drive_* u_comb.u_output_hist.u_macro} {
+  if {![dict exists $macros $path]} continue
+  set top [[[dict get $macros $path] getBBox] yMin]
+  set above 0
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    foreach pin [$bterm getBPins] {
+      set box [$pin getBBox]
+      if {([$box yMin] + [$box yMax]) / 2 > $top} { incr above }
+    }
+  }
+  if {$above} { miss "$above $pattern pins above the south part of their edge" } else { pass "$pattern pins below $path" }
+}
+
+# Scan chains
+proc driver_of {net} {
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+set scan_flops 0
+foreach inst $cells {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+set stitched 0
+foreach inst $cells {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [[$inst findITerm SCD] getNet] ne "NULL"} {
+    set stitched 1
+    break
+  }
+}
+if {!$stitched} {
+  puts "check: note scan chains unstitched ($scan_flops scan flops)"
+} else {
+  set chained 0
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set port [$block findBTerm "test_so\[$chain\]"]
+    set iterm [driver_of [$port getNet]]
+    set length 0
+    set domains {}
+    set last ""
+    while {$iterm ne ""} {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_sdf* $master]} {
+        incr length
+        if {$last eq ""} { set last [$inst getName] }
+        set next [$inst findITerm SCD]
+      } else {
+        set next [$inst findITerm A]
+        if {$next eq "NULL"} { break }
+      }
+      set net [$next getNet]
+      if {$net eq "NULL"} { set iterm ""; break }
+      if {[llength [$net getBTerms]]} {
+        set iterm ""
+        set source [[lindex [$net getBTerms] 0] getName]
+        break
+      }
+      set iterm [driver_of $net]
+    }
+    if {![info exists source] || $source ne "test_si\[$chain\]"} {
+      miss "chain $chain does not run from test_si\[$chain\] to test_so\[$chain\]"
+    } elseif {[string match *stage1* $last]} {
+      miss "chain $chain ends on a synchronizer's first stage ($last)"
+    } else {
+      pass "chain $chain has $length flops"
+      incr chained $length
+    }
+    unset -nocomplain source
+  }
+  if {$chained == $scan_flops} { pass "all $scan_flops scan flops on the chains" } else { miss "$chained of $scan_flops scan flops on the chains" }
+}
+
+# Routing layers in the flow settings
+set config [open $::env(CHECK_CONFIG)]
+set text [read $config]
+close $config
+if {[regexp -line {^\s*export\s+MAX_ROUTING_LAYER\s*\??=\s*(\S+)} $text -> layer] && $layer eq "Metal5"} {
+  pass "signal routing up to Metal5"
+} else {
+  miss "MAX_ROUTING_LAYER is not Metal5 in $::env(CHECK_CONFIG)"
+}
+
+if {$misses} {
+  puts "check: FAIL $misses misses"
+  exit 1
+}
+puts "check: PASS"
+exit 0
