@@ -5,7 +5,7 @@ NUM_CORES ?= 4
 WORK := $(CURDIR)/build/flow
 RESULTS := $(WORK)/results/ihp-sg13g2/llrf/base
 KEYS := $(WORK)/keys
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 export TMPDIR ?= /tmp
@@ -18,6 +18,7 @@ CTS_FILES := flow/halos.tcl flow/cts.tcl constraints/llrf_flow.sdc
 ROUTE_FILES := flow/route.tcl
 
 # Run a stage unless its key matches
+# ORFS runs its goals in order, so it gets no share of a parallel make.
 # The key hashes the stage's own settings (paragraphs of flow/config.mk by
 # heading), its files and the key of the stage before it, so a change
 # restarts the flow at the first stage that reads it.
