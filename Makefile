@@ -14,7 +14,8 @@ export TMPDIR ?= /tmp
 SYNTH_FILES := constraints/llrf_flow.sdc $(sort $(wildcard rtl/*.sv))
 FLOORPLAN_FILES := flow/netlist.tcl flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl \
   flow/io.tcl flow/scan.tcl flow/pdn.tcl
-CTS_FILES := flow/halos.tcl flow/cts.tcl constraints/llrf_flow.sdc
+CTS_FILES := flow/halos.tcl flow/cts_pre.tcl flow/skew.tcl flow/cts.tcl constraints/llrf_flow.sdc \
+  constraints/skew_schedule.csv
 ROUTE_FILES := flow/route.tcl
 
 # Run a stage unless its key matches
@@ -143,3 +144,12 @@ ci-model:
 
 ci-function:
 	signoff run -j 4 signoff/llrf.toml --only lock,design,bench,mutants --out build/signoff-ci
+
+# Placed timing by clock at the slow corner
+placed-timing:
+	TIMING_DB=$(RESULTS)/3_place.odb TIMING_SDC=constraints/llrf_func.sdc TIMING_PATHS=$(WORK)/placed_paths.rpt \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 $(OPENROAD) flow/placed_timing.tcl | grep "^placed timing"
+
+# Layout picture
+picture:
+	openroad -python -exit flow/layout_image.py $(PICTURE_DB) $(PICTURE)
