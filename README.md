@@ -1,0 +1,97 @@
+# Verona-LLRF
+
+Verona-LLRF is the feedback core of an RF station controller: a storage-ring cavity field controller
+with one-turn comb feedback. It takes three calibrated 16-bit IQ streams at 120 MS/s (two cavity
+probes and the klystron output), closes a proportional-integral loop with complex gain on the vector
+sum, adds a one-turn comb correction and a learned feedforward correction per sample position,
+corrects the klystron's gain and phase through a slow polar loop, and sends one 16-bit IQ drive sample
+per cycle to the DAC interface. It is one flat block, `llrf`, in IHP SG13G2 at 120 MHz with six SRAM
+macros, configured over APB4 and frozen for readback by timing-system fault events.
+
+![Placed layout: the six macros in blue, the cells shaded by the unit of their flops](runs/placed.png)
+
+The picture is the placed database of run r03 (commit 2796c18): capture buffers on the north edge,
+error history west, comb output history east, feedforward tables south with the clock entry between
+them.
+
+## Targets and results
+
+Figures come from the runs named in the table; "not measured yet" marks a target that no run has
+reached. The commit of each run is in [runs/README.rst](runs/README.rst).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Drive samples per 1,000 cycles | at least 1,000 | 1,000 | bench, commit 5959b56 |
+| Latency, probe port to drive port | at most 12 cycles | 9 cycles | bench, commit 5959b56 |
+| Integrator accumulate and saturate | one cycle | one cycle (stage 5) | RTL |
+| Standard cells | about 32,000 (estimate) | 54,629 logic cells at `COMB_TAPS` = 3 | r03 |
+| Utilization at the floorplan | 56% | 56.0% (56.48% with tie cells) | r03 |
+| Die width over height | 1.5 | 1.502 (2129.5 x 1417.4 um) | r03 |
+| Placed clk_dsp WNS, slow corner | -0.42 ns or better | -0.298 ns (TNS -2.489 ns) | r03 |
+| Setup and hold, all clocks, both modes, routed | met | not measured yet | |
+| Hold buffers | under 8% of cell area | not measured yet | |
+| clk_dsp insertion delay | at most 2.7 ns | not measured yet | |
+| Skew among unscheduled flops | at most 0.6 ns | not measured yet | |
+| Scheduled offsets (S1, S2 at -0.8 ns) | at most 1.0 ns, within 150 ps | not measured yet | |
+| Static IR drop per rail | at most 3% | not measured yet | |
+| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 | signoff, commit 5959b56 |
+| Coverage of lines and branches | 90% | 99.0% lines, 98.5% branches | signoff, commit 5959b56 |
+
+The design is not signed off. The function checks (lock, design, bench, coverage, mutants) pass in
+`signoff`, and the early sign-off run passes on the placed database. The clock tree with the skew
+schedule, routing, GDS and the full sign-off in both modes are open; the routed figures above are not
+measured yet. The planned size of 32,000 cells is corrected by the first synthesis, as run r01 explains.
+The locked limits give `cells = 64000`, so the size check allows 96,000 cells and does not hold the
+design to the requirements' estimate.
+
+## Building and testing
+
+The test command, which CI runs from `.ci/run`:
+
+    make -j3 ci NUM_CORES=8
+
+It runs the model's self-test and checks that the committed vector cases are the model's output, builds
+the documents, runs `signoff run signoff/llrf.toml --only lock,design,bench,mutants`, runs the flow
+through detailed placement with the floorplan check and `signoff run --early` on the placed database,
+and shows that the floorplan check fails on a database with a macro turned the wrong way. It takes about
+20 minutes on eight cores.
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make` | Synthesis, floorplan, scan replacement, power grid and placement, in `build/flow` |
+| `make placed-timing` | Slow-corner WNS, TNS and failing endpoints per clock on the placed database |
+| `make cts route final gds` | The later stages, each restarted only when its inputs change |
+| `make eco` | The engineering-change stage on the routed database |
+| `make signoff` | The whole run and the full sign-off |
+| `make cases` | Regenerates `tests/cases/` from the reference model |
+| `make bench` | The bench alone under `signoff` |
+
+## Tools
+
+The project needs these installed tools:
+
+- `signoff`, the sign-off command, which judges the design, bench, constraints and layout; only its
+  SIGNOFF PASS signs the design off
+- OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang`), at `$FLOW_HOME`
+- the IHP SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`, with its SRAM macros
+- Verilator 5 and Icarus Verilog
+- Python 3.11 with docutils
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | The self-checking testbench with twelve runs |
+| `model/` | The bit-exact reference model and the generator of `tests/cases/` |
+| `constraints/` | SDC for the modes `func` and `shift`, and the flow's SDC |
+| `flow/` | ORFS settings and the project's hooks: floorplan, pins, power grid, scan, clock tree |
+| `scripts/` | The project's own checks |
+| `signoff/` | The sign-off configuration and the locked limits |
+| `doc/` | The specification (`plan.rst`), the interface (`interface.rst`) and the review table |
+| `runs/` | The table of runs, the run records and the layout pictures |
+
+Flat timing across a hierarchy does not apply here: the design is one flat level, so the sign-off
+timing of `llrf` is the whole of it.
