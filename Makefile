@@ -60,8 +60,9 @@ global-place: floorplan
 	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 place: global-place
-	$(call stage,place,global-place,Placement,,$(RESULTS)/3_place.odb,\
-	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call stage,place,global-place,Placement|Legalization reach|Placement repair,,$(RESULTS)/3_place.odb,\
+	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing && \
+	  cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb)
 
 cts: place
 	$(call stage,cts,place,Clock tree,$(CTS_FILES),$(RESULTS)/4_cts.odb,\

@@ -986,45 +986,57 @@ Arithmetic widths
    * - Decimators
      - A sum of 256 samples of 16 bits needs 24 bits.
 
-Figures not measured yet
-------------------------
+Measured figures
+----------------
 
-The figures below come from runs and are filled in from the run records.
+The figures below come from the runs named in the last column, which are recorded in the project's
+run table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 25 15
 
    * - Figure
      - Estimate
      - Measured
+     - Run
    * - Standard cells after synthesis
      - 31,000
-     - not measured yet
+     - 50,310 at four taps, 54,629 at three taps with split multipliers
+     - r01, r03
    * - ``COMB_TAPS`` after trial synthesis
      - 4
-     - not measured yet
+     - 3
+     - r01
    * - Standard-cell area
      - 0.55 mm\ :sup:`2`
-     - not measured yet
+     - 0.719 mm\ :sup:`2`
+     - r03
    * - Core size
      - 1,973 x 1,315 um
-     - not measured yet
-   * - Placed utilization
+     - 2,094 x 1,380 um
+     - r03
+   * - Utilization at the floorplan
      - 56%
-     - not measured yet
+     - 56.0%
+     - r03
    * - Placed worst setup slack, slow corner
      - above -0.42 ns
-     - not measured yet
+     - -0.298 ns
+     - r03
    * - Hold-buffer share of standard-cell area
      - below 8%
      - not measured yet
+     -
    * - ``clk_dsp`` insertion delay, skew
      - 2.7 ns, 0.6 ns at most
      - not measured yet
+     -
    * - Routed offsets S1, S2
      - -0.8 ns
      - not measured yet
+     -
    * - Static drop, VDD and VSS
      - below 3%
      - not measured yet
+     -

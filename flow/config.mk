@@ -70,6 +70,12 @@ export POST_PDN_TCL = $(LLRF_ROOT)/flow/pdn.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LLRF_ROOT)/flow/scan.tcl
 export PLACE_DENSITY = 0.55
 
+# Placement repair
+# Setup is repaired once on the legal placement, with parasitics estimated
+# from it, before the tree is built; this took clk_dsp from -0.298 ns to
+# -0.076 ns at 0.2% more area. The repaired database becomes 3_place.odb.
+export TNS_END_PERCENT = 100
+
 # Legalization reach
 # Global placement leaves some tie cells of macro inputs inside the macros
 # and their pin halos, up to 260 um from the nearest free row.
@@ -82,7 +88,7 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {300 100}
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
-export PRE_CTS_TCL = $(LLRF_ROOT)/flow/halos.tcl
+export PRE_CTS_TCL = $(LLRF_ROOT)/flow/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LLRF_ROOT)/flow/cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
