@@ -437,37 +437,45 @@ module llrf #(
   logic [15:0] s2_error_kp_q;
   logic [15:0] s2_error_ki_i;
   logic [15:0] s2_error_ki_q;
+  logic [15:0] s2_error_kp_cross_i;
+  logic [15:0] s2_error_kp_cross_q;
+  logic [15:0] s2_error_ki_cross_i;
+  logic [15:0] s2_error_ki_cross_q;
   logic [15:0] s2_kly_i;
   logic [15:0] s2_kly_q;
   logic [8:0]  s2_position;
 
   llrf_error u_error (
-    .clk            (clk_dsp_root),
-    .rst_n          (rst_dsp_sync_n),
-    .running        (running),
-    .s1_valid       (s1_valid),
-    .s1_cav1_i      (s1_cav1_i),
-    .s1_cav1_q      (s1_cav1_q),
-    .s1_cav2_i      (s1_cav2_i),
-    .s1_cav2_q      (s1_cav2_q),
-    .s1_kly_i       (s1_kly_i),
-    .s1_kly_q       (s1_kly_q),
-    .s1_position    (position),
-    .cfg_setpoint_i (cfg_setpoint_i),
-    .cfg_setpoint_q (cfg_setpoint_q),
-    .s2_running     (s2_running),
-    .s2_valid       (s2_valid),
-    .s2_vsum_i      (s2_vsum_i),
-    .s2_vsum_q      (s2_vsum_q),
-    .s2_error_i     (s2_error_i),
-    .s2_error_q     (s2_error_q),
-    .s2_error_kp_i  (s2_error_kp_i),
-    .s2_error_kp_q  (s2_error_kp_q),
-    .s2_error_ki_i  (s2_error_ki_i),
-    .s2_error_ki_q  (s2_error_ki_q),
-    .s2_kly_i       (s2_kly_i),
-    .s2_kly_q       (s2_kly_q),
-    .s2_position    (s2_position)
+    .clk                 (clk_dsp_root),
+    .rst_n               (rst_dsp_sync_n),
+    .running             (running),
+    .s1_valid            (s1_valid),
+    .s1_cav1_i           (s1_cav1_i),
+    .s1_cav1_q           (s1_cav1_q),
+    .s1_cav2_i           (s1_cav2_i),
+    .s1_cav2_q           (s1_cav2_q),
+    .s1_kly_i            (s1_kly_i),
+    .s1_kly_q            (s1_kly_q),
+    .s1_position         (position),
+    .cfg_setpoint_i      (cfg_setpoint_i),
+    .cfg_setpoint_q      (cfg_setpoint_q),
+    .s2_running          (s2_running),
+    .s2_valid            (s2_valid),
+    .s2_vsum_i           (s2_vsum_i),
+    .s2_vsum_q           (s2_vsum_q),
+    .s2_error_i          (s2_error_i),
+    .s2_error_q          (s2_error_q),
+    .s2_error_kp_i       (s2_error_kp_i),
+    .s2_error_kp_q       (s2_error_kp_q),
+    .s2_error_ki_i       (s2_error_ki_i),
+    .s2_error_ki_q       (s2_error_ki_q),
+    .s2_error_kp_cross_i (s2_error_kp_cross_i),
+    .s2_error_kp_cross_q (s2_error_kp_cross_q),
+    .s2_error_ki_cross_i (s2_error_ki_cross_i),
+    .s2_error_ki_cross_q (s2_error_ki_cross_q),
+    .s2_kly_i            (s2_kly_i),
+    .s2_kly_q            (s2_kly_q),
+    .s2_position         (s2_position)
   );
 
   // Stages 3 to 5
@@ -481,29 +489,33 @@ module llrf #(
   logic [8:0]  s5_position;
 
   llrf_pi u_pi (
-    .clk           (clk_dsp_root),
-    .rst_n         (rst_dsp_sync_n),
-    .cfg_pi_enable (cfg_pi_enable),
-    .cfg_kp_i      (cfg_kp_i),
-    .cfg_kp_q      (cfg_kp_q),
-    .cfg_ki_i      (cfg_ki_i),
-    .cfg_ki_q      (cfg_ki_q),
-    .s2_valid      (s2_valid),
-    .s2_error_kp_i (s2_error_kp_i),
-    .s2_error_kp_q (s2_error_kp_q),
-    .s2_error_ki_i (s2_error_ki_i),
-    .s2_error_ki_q (s2_error_ki_q),
-    .s2_kly_i      (s2_kly_i),
-    .s2_kly_q      (s2_kly_q),
-    .s2_position   (s2_position),
-    .s5_valid      (s5_valid),
-    .s5_p_i        (s5_p_i),
-    .s5_p_q        (s5_p_q),
-    .s5_integral_i (s5_integral_i),
-    .s5_integral_q (s5_integral_q),
-    .s5_kly_i      (s5_kly_i),
-    .s5_kly_q      (s5_kly_q),
-    .s5_position   (s5_position)
+    .clk                 (clk_dsp_root),
+    .rst_n               (rst_dsp_sync_n),
+    .cfg_pi_enable       (cfg_pi_enable),
+    .cfg_kp_i            (cfg_kp_i),
+    .cfg_kp_q            (cfg_kp_q),
+    .cfg_ki_i            (cfg_ki_i),
+    .cfg_ki_q            (cfg_ki_q),
+    .s2_valid            (s2_valid),
+    .s2_error_kp_i       (s2_error_kp_i),
+    .s2_error_kp_q       (s2_error_kp_q),
+    .s2_error_ki_i       (s2_error_ki_i),
+    .s2_error_ki_q       (s2_error_ki_q),
+    .s2_error_kp_cross_i (s2_error_kp_cross_i),
+    .s2_error_kp_cross_q (s2_error_kp_cross_q),
+    .s2_error_ki_cross_i (s2_error_ki_cross_i),
+    .s2_error_ki_cross_q (s2_error_ki_cross_q),
+    .s2_kly_i            (s2_kly_i),
+    .s2_kly_q            (s2_kly_q),
+    .s2_position         (s2_position),
+    .s5_valid            (s5_valid),
+    .s5_p_i              (s5_p_i),
+    .s5_p_q              (s5_p_q),
+    .s5_integral_i       (s5_integral_i),
+    .s5_integral_q       (s5_integral_q),
+    .s5_kly_i            (s5_kly_i),
+    .s5_kly_q            (s5_kly_q),
+    .s5_position         (s5_position)
   );
 
   // Comb and feedforward corrections

@@ -44,29 +44,36 @@ module llrf_comb #(
     end
   end
 
-  // Read the newest tap of the sample four positions ahead
+  // Read the newest tap of the sample seven positions ahead
   logic [9:0] history_sum;
   logic [8:0] history_address;
-  assign history_sum = 10'(position) + 10'd4 + 10'(cfg_comb_delay);
+  assign history_sum = 10'(position) + 10'd7 + 10'(cfg_comb_delay);
   assign history_address = 9'((history_sum >= cfg_turn_length) ? history_sum - cfg_turn_length : history_sum);
 
   logic        history_read_enable;
   logic [8:0]  history_read_address;
   logic        history_read_valid;
   logic [31:0] history_rdata;
+  logic [31:0] history_raw;
+  logic        history_raw_valid;
   logic [31:0] history_data;
 
+  // Register the read data before the zeroing, so the macro output sees one flop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       history_read_enable <= 1'b0;
       history_read_address <= 9'd0;
       history_read_valid <= 1'b0;
+      history_raw <= 32'd0;
+      history_raw_valid <= 1'b0;
       history_data <= 32'd0;
     end else begin
       history_read_enable <= ~sweep_write;
       history_read_address <= history_address;
       history_read_valid <= history_read_enable;
-      history_data <= history_read_valid ? history_rdata : 32'd0;
+      history_raw <= history_rdata;
+      history_raw_valid <= history_read_valid;
+      history_data <= history_raw_valid ? history_raw : 32'd0;
     end
   end
 
@@ -161,10 +168,10 @@ module llrf_comb #(
     end
   end
 
-  // Read the average of the sample two positions ahead
+  // Read the average of the sample four positions ahead
   logic [9:0] average_sum;
   logic [8:0] average_address;
-  assign average_sum = 10'(position) + 10'd2;
+  assign average_sum = 10'(position) + 10'd4;
   assign average_address = 9'((average_sum >= cfg_turn_length) ? average_sum - cfg_turn_length : average_sum);
 
   logic        average_read_enable;
@@ -172,7 +179,6 @@ module llrf_comb #(
   logic        average_read_valid;
   logic [31:0] average_rdata;
   logic [31:0] average_data;
-  logic        average_data_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -180,76 +186,124 @@ module llrf_comb #(
       average_read_address <= 9'd0;
       average_read_valid <= 1'b0;
       average_data <= 32'd0;
-      average_data_valid <= 1'b0;
     end else begin
       average_read_enable <= ~sweep_write;
       average_read_address <= average_address;
       average_read_valid <= average_read_enable;
       average_data <= average_read_valid ? average_rdata : 32'd0;
-      average_data_valid <= average_read_valid;
     end
   end
 
-  // Reset the dither two steps behind 16'hACE1, so the update of sample n sees L(n)
+  // Gate the writes two edges behind the reads
+  // The average is read two edges ahead of its use, so a write is dropped only
+  // when the edge two after its read still falls inside the sweep.
+  logic write_allowed;
+  logic write_allowed_delayed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_allowed <= 1'b0;
+      write_allowed_delayed <= 1'b0;
+    end else begin
+      write_allowed <= ~sweep_write;
+      write_allowed_delayed <= write_allowed;
+    end
+  end
+
+  // Reset the dither to 16'hACE1, so the step of sample n sees L(n)
   logic [15:0] dither;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dither <= 16'hEB38;
+      dither <= 16'hACE1;
     end else begin
       dither <= {dither[14:0], dither[15] ^ dither[13] ^ dither[12] ^ dither[10]};
     end
   end
 
-  // Update the average with dithered rounding
-  function automatic logic [15:0] average_update(input logic signed [15:0] fir,
-                                                 input logic signed [15:0] previous,
-                                                 input logic [3:0]         weight,
-                                                 input logic [15:0]        dither_value);
+  // Scale the difference to the average and round with the dither
+  function automatic logic signed [17:0] average_step(input logic signed [15:0] fir,
+                                                      input logic signed [15:0] previous,
+                                                      input logic [3:0]         weight,
+                                                      input logic [15:0]        dither_value);
     logic signed [16:0] delta;
     logic signed [32:0] scaled;
     logic signed [33:0] rounded;
-    logic signed [18:0] total;
     delta = 17'(fir) - 17'(previous);
     scaled = 33'(delta) <<< (5'd16 - 5'(weight));
     rounded = 34'(scaled) + $signed({18'd0, dither_value});
-    total = 19'(previous) + 19'(rounded >>> 16);
-    if (total > 19'sd32767) begin
-      return 16'h7FFF;
-    end else if (total < -19'sd32768) begin
-      return 16'h8000;
-    end else begin
-      return total[15:0];
-    end
+    return 18'(rounded >>> 16);
   endfunction
 
-  logic [15:0] previous_i;
-  logic [15:0] previous_q;
-  assign previous_i = average_data[31:16];
-  assign previous_q = average_data[15:0];
+  // Add the step and saturate, overflow shows in the top four bits
+  function automatic logic [15:0] average_update(input logic signed [15:0] previous,
+                                                 input logic signed [17:0] step);
+    logic signed [18:0] total;
+    total = 19'(previous) + 19'(step);
+    if (total[18:15] == 4'b0000 || total[18:15] == 4'b1111) begin
+      return total[15:0];
+    end else if (total[18]) begin
+      return 16'h8000;
+    end else begin
+      return 16'h7FFF;
+    end
+  endfunction
 
   logic [15:0] dither_q;
   assign dither_q = {dither[7:0], dither[15:8]};
 
-  // The average register also drives the macro data pins, so it takes zero during the sweep
-  logic [31:0] average;
-  logic        average_write_enable;
-  logic [8:0]  average_write_address;
+  logic signed [17:0] step_i;
+  logic signed [17:0] step_q;
+  logic [31:0]        previous;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      step_i <= 18'sd0;
+      step_q <= 18'sd0;
+      previous <= 32'd0;
+    end else begin
+      step_i <= average_step(fir_i, average_data[31:16], cfg_comb_weight, dither);
+      step_q <= average_step(fir_q, average_data[15:0], cfg_comb_weight, dither_q);
+      previous <= average_data;
+    end
+  end
+
+  // Keep one average copy for the macro data pins and one for the gain multipliers
+  // Both take zero during the sweep, and the copies must not be merged.
+  logic [31:0] average;
+  logic [31:0] average_write_data;
+  logic        average_write_enable;
+  logic [8:0]  average_write_address;
+  logic [15:0] next_average_i;
+  logic [15:0] next_average_q;
+  assign next_average_i = sweep_write ? 16'd0 : average_update(previous[31:16], step_i);
+  assign next_average_q = sweep_write ? 16'd0 : average_update(previous[15:0], step_q);
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       average <= 32'd0;
+    end else begin
+      average <= {next_average_i, next_average_q};
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      average_write_data <= 32'd0;
+    end else begin
+      average_write_data <= {next_average_i, next_average_q};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       average_write_enable <= 1'b1;
       average_write_address <= 9'd0;
     end else begin
-      if (sweep_write) begin
-        average <= 32'd0;
-      end else begin
-        average[31:16] <= average_update(fir_i, previous_i, cfg_comb_weight, dither);
-        average[15:0] <= average_update(fir_q, previous_q, cfg_comb_weight, dither_q);
-      end
-      average_write_enable <= sweep_write | average_data_valid;
-      average_write_address <= sweep_write ? sweep_address : s2_position;
+      average_write_enable <= sweep_write | write_allowed_delayed;
+      average_write_address <= sweep_write ? sweep_address : position;
     end
   end
 
@@ -263,7 +317,7 @@ module llrf_comb #(
     .b_en    (average_write_enable),
     .b_we    (average_write_enable),
     .b_addr  (average_write_address),
-    .b_wdata (average),
+    .b_wdata (average_write_data),
     .b_rdata ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -304,14 +358,23 @@ module llrf_comb #(
     end
   end
 
-  // Join the byte products and round the comb term
+  // Join the byte products
   logic signed [32:0] gain_sum_i;
   logic signed [32:0] gain_sum_q;
-  assign gain_sum_i = ((33'(gain_product_ii_high) - 33'(gain_product_qq_high)) <<< 8)
-                    + 33'(gain_product_ii_low) - 33'(gain_product_qq_low);
-  assign gain_sum_q = ((33'(gain_product_iq_high) + 33'(gain_product_qi_high)) <<< 8)
-                    + 33'(gain_product_iq_low) + 33'(gain_product_qi_low);
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_sum_i <= 33'sd0;
+      gain_sum_q <= 33'sd0;
+    end else begin
+      gain_sum_i <= (33'(gain_product_ii_high) <<< 8) - (33'(gain_product_qq_high) <<< 8)
+                  + 33'(gain_product_ii_low) - 33'(gain_product_qq_low);
+      gain_sum_q <= (33'(gain_product_iq_high) <<< 8) + (33'(gain_product_qi_high) <<< 8)
+                  + 33'(gain_product_iq_low) + 33'(gain_product_qi_low);
+    end
+  end
+
+  // Round the comb term
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       comb_term_i <= 16'd0;

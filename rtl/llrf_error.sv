@@ -24,6 +24,10 @@ module llrf_error (
   output logic [15:0] s2_error_kp_q,
   output logic [15:0] s2_error_ki_i,
   output logic [15:0] s2_error_ki_q,
+  output logic [15:0] s2_error_kp_cross_i,
+  output logic [15:0] s2_error_kp_cross_q,
+  output logic [15:0] s2_error_ki_cross_i,
+  output logic [15:0] s2_error_ki_cross_q,
   output logic [15:0] s2_kly_i,
   output logic [15:0] s2_kly_q,
   output logic [8:0]  s2_position
@@ -39,11 +43,16 @@ module llrf_error (
   assign vsum_i = 16'(sum_i >>> 1);
   assign vsum_q = 16'(sum_q >>> 1);
 
-  // Subtract from the setpoint
+  // Subtract from the setpoint in one adder tree
+  // The sum 2 * setpoint - cav1 - cav2 + 1 halved with a floor equals setpoint - vsum.
+  logic signed [18:0] twice_difference_i;
+  logic signed [18:0] twice_difference_q;
   logic signed [16:0] difference_i;
   logic signed [16:0] difference_q;
-  assign difference_i = $signed(cfg_setpoint_i) - vsum_i;
-  assign difference_q = $signed(cfg_setpoint_q) - vsum_q;
+  assign twice_difference_i = (19'($signed(cfg_setpoint_i)) <<< 1) - 19'($signed(s1_cav1_i)) - 19'($signed(s1_cav2_i)) + 19'sd1;
+  assign twice_difference_q = (19'($signed(cfg_setpoint_q)) <<< 1) - 19'($signed(s1_cav1_q)) - 19'($signed(s1_cav2_q)) + 19'sd1;
+  assign difference_i = twice_difference_i[17:1];
+  assign difference_q = twice_difference_q[17:1];
 
   // Saturate to 16 bits, zero for an invalid sample
   logic [15:0] error_i;
@@ -69,7 +78,7 @@ module llrf_error (
     end
   end
 
-  // Register the error once per load group, the copies must not be merged
+  // Register the error once per multiplier pair, the copies must not be merged
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -100,6 +109,28 @@ module llrf_error (
     end else begin
       s2_error_ki_i <= error_i;
       s2_error_ki_q <= error_q;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_error_kp_cross_i <= 16'd0;
+      s2_error_kp_cross_q <= 16'd0;
+    end else begin
+      s2_error_kp_cross_i <= error_i;
+      s2_error_kp_cross_q <= error_q;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_error_ki_cross_i <= 16'd0;
+      s2_error_ki_cross_q <= 16'd0;
+    end else begin
+      s2_error_ki_cross_i <= error_i;
+      s2_error_ki_cross_q <= error_q;
     end
   end
 

@@ -179,6 +179,10 @@ module llrf_feedforward (
     return 24'($signed(gain) * $signed(value));
   endfunction
 
+  logic [15:0]        operand_i;
+  logic [15:0]        operand_q;
+  logic [15:0]        gain_i;
+  logic [15:0]        gain_q;
   logic signed [23:0] learn_product_ii_low;
   logic signed [23:0] learn_product_ii_high;
   logic signed [23:0] learn_product_qq_low;
@@ -192,27 +196,32 @@ module llrf_feedforward (
   // Join the byte products, double the complex product
   logic signed [32:0] increment_sum_i;
   logic signed [32:0] increment_sum_q;
-  assign increment_sum_i = ((33'(learn_product_ii_high) - 33'(learn_product_qq_high)) <<< 8)
+  assign increment_sum_i = (33'(learn_product_ii_high) <<< 8) - (33'(learn_product_qq_high) <<< 8)
                          + 33'(learn_product_ii_low) - 33'(learn_product_qq_low);
-  assign increment_sum_q = ((33'(learn_product_iq_high) + 33'(learn_product_qi_high)) <<< 8)
+  assign increment_sum_q = (33'(learn_product_iq_high) <<< 8) + (33'(learn_product_qi_high) <<< 8)
                          + 33'(learn_product_iq_low) + 33'(learn_product_qi_low);
 
+  logic [8:0]         update_target2;
   logic signed [33:0] increment_i;
   logic signed [33:0] increment_q;
-  logic [8:0]         update_target2;
-  logic signed [33:0] pending_increment_i;
-  logic signed [33:0] pending_increment_q;
   logic [8:0]         update_target3;
   logic [31:0]        table_rdata_i;
   logic [31:0]        table_rdata_q;
   logic [31:0]        table_old_i;
   logic [31:0]        table_old_q;
 
+  // Register the selected operand, so the multipliers start from flops
+  // Take the gain at the same edge, so a commit reaches the same samples as without the operand stage.
   always_ff @(posedge update_clock or negedge rst_n) begin
     if (!rst_n) begin
       wait_pi_i <= 16'd0;
       wait_pi_q <= 16'd0;
       wait_target <= 9'd0;
+      operand_i <= 16'd0;
+      operand_q <= 16'd0;
+      gain_i <= 16'd0;
+      gain_q <= 16'd0;
+      update_target1 <= 9'd0;
       learn_product_ii_low <= 24'sd0;
       learn_product_ii_high <= 24'sd0;
       learn_product_qq_low <= 24'sd0;
@@ -221,12 +230,9 @@ module llrf_feedforward (
       learn_product_iq_high <= 24'sd0;
       learn_product_qi_low <= 24'sd0;
       learn_product_qi_high <= 24'sd0;
-      update_target1 <= 9'd0;
+      update_target2 <= 9'd0;
       increment_i <= 34'sd0;
       increment_q <= 34'sd0;
-      update_target2 <= 9'd0;
-      pending_increment_i <= 34'sd0;
-      pending_increment_q <= 34'sd0;
       update_target3 <= 9'd0;
       table_old_i <= 32'd0;
       table_old_q <= 32'd0;
@@ -234,37 +240,39 @@ module llrf_feedforward (
       wait_pi_i <= s6_pi_i;
       wait_pi_q <= s6_pi_q;
       wait_target <= tag_target[6];
-      learn_product_ii_low <= multiply_byte(cfg_ff_gain_i, {1'b0, learn_i[7:0]});
-      learn_product_ii_high <= multiply_byte(cfg_ff_gain_i, {learn_i[15], learn_i[15:8]});
-      learn_product_qq_low <= multiply_byte(cfg_ff_gain_q, {1'b0, learn_q[7:0]});
-      learn_product_qq_high <= multiply_byte(cfg_ff_gain_q, {learn_q[15], learn_q[15:8]});
-      learn_product_iq_low <= multiply_byte(cfg_ff_gain_i, {1'b0, learn_q[7:0]});
-      learn_product_iq_high <= multiply_byte(cfg_ff_gain_i, {learn_q[15], learn_q[15:8]});
-      learn_product_qi_low <= multiply_byte(cfg_ff_gain_q, {1'b0, learn_i[7:0]});
-      learn_product_qi_high <= multiply_byte(cfg_ff_gain_q, {learn_i[15], learn_i[15:8]});
+      operand_i <= learn_i;
+      operand_q <= learn_q;
+      gain_i <= cfg_ff_gain_i;
+      gain_q <= cfg_ff_gain_q;
       update_target1 <= learn_target;
+      learn_product_ii_low <= multiply_byte(gain_i, {1'b0, operand_i[7:0]});
+      learn_product_ii_high <= multiply_byte(gain_i, {operand_i[15], operand_i[15:8]});
+      learn_product_qq_low <= multiply_byte(gain_q, {1'b0, operand_q[7:0]});
+      learn_product_qq_high <= multiply_byte(gain_q, {operand_q[15], operand_q[15:8]});
+      learn_product_iq_low <= multiply_byte(gain_i, {1'b0, operand_q[7:0]});
+      learn_product_iq_high <= multiply_byte(gain_i, {operand_q[15], operand_q[15:8]});
+      learn_product_qi_low <= multiply_byte(gain_q, {1'b0, operand_i[7:0]});
+      learn_product_qi_high <= multiply_byte(gain_q, {operand_i[15], operand_i[15:8]});
+      update_target2 <= update_target1;
       increment_i <= {increment_sum_i, 1'b0};
       increment_q <= {increment_sum_q, 1'b0};
-      update_target2 <= update_target1;
-      pending_increment_i <= increment_i;
-      pending_increment_q <= increment_q;
       update_target3 <= update_target2;
       table_old_i <= table_rdata_i;
       table_old_q <= table_rdata_q;
     end
   end
 
-  // Accumulate and saturate to 32 bits
+  // Accumulate and saturate to 32 bits, overflow shows in the top four bits
   function automatic logic [31:0] accumulate(input logic signed [31:0] previous,
                                              input logic signed [33:0] increment);
     logic signed [34:0] total;
     total = 35'(previous) + 35'(increment);
-    if (total > 35'sd2147483647) begin
-      return 32'h7FFF_FFFF;
-    end else if (total < -35'sd2147483648) begin
+    if (total[34:31] == 4'b0000 || total[34:31] == 4'b1111) begin
+      return total[31:0];
+    end else if (total[34]) begin
       return 32'h8000_0000;
     end else begin
-      return total[31:0];
+      return 32'h7FFF_FFFF;
     end
   endfunction
 
@@ -292,8 +300,8 @@ module llrf_feedforward (
       table_b_enable <= 1'b1;
       table_b_write <= 1'b1;
       table_b_address <= update_target3;
-      table_write_data_i <= accumulate(table_old_i, pending_increment_i);
-      table_write_data_q <= accumulate(table_old_q, pending_increment_q);
+      table_write_data_i <= accumulate(table_old_i, increment_i);
+      table_write_data_q <= accumulate(table_old_q, increment_q);
     end else begin
       table_b_enable <= selected;
       table_b_write <= 1'b0;

@@ -13,6 +13,10 @@ module llrf_pi (
   input  logic [15:0] s2_error_kp_q,
   input  logic [15:0] s2_error_ki_i,
   input  logic [15:0] s2_error_ki_q,
+  input  logic [15:0] s2_error_kp_cross_i,
+  input  logic [15:0] s2_error_kp_cross_q,
+  input  logic [15:0] s2_error_ki_cross_i,
+  input  logic [15:0] s2_error_ki_cross_q,
   input  logic [15:0] s2_kly_i,
   input  logic [15:0] s2_kly_q,
   input  logic [8:0]  s2_position,
@@ -79,18 +83,18 @@ module llrf_pi (
       s3_kp_ii_high <= multiply_byte(cfg_kp_i, {s2_error_kp_i[15], s2_error_kp_i[15:8]});
       s3_kp_qq_low <= multiply_byte(cfg_kp_q, {1'b0, s2_error_kp_q[7:0]});
       s3_kp_qq_high <= multiply_byte(cfg_kp_q, {s2_error_kp_q[15], s2_error_kp_q[15:8]});
-      s3_kp_iq_low <= multiply_byte(cfg_kp_i, {1'b0, s2_error_kp_q[7:0]});
-      s3_kp_iq_high <= multiply_byte(cfg_kp_i, {s2_error_kp_q[15], s2_error_kp_q[15:8]});
-      s3_kp_qi_low <= multiply_byte(cfg_kp_q, {1'b0, s2_error_kp_i[7:0]});
-      s3_kp_qi_high <= multiply_byte(cfg_kp_q, {s2_error_kp_i[15], s2_error_kp_i[15:8]});
+      s3_kp_iq_low <= multiply_byte(cfg_kp_i, {1'b0, s2_error_kp_cross_q[7:0]});
+      s3_kp_iq_high <= multiply_byte(cfg_kp_i, {s2_error_kp_cross_q[15], s2_error_kp_cross_q[15:8]});
+      s3_kp_qi_low <= multiply_byte(cfg_kp_q, {1'b0, s2_error_kp_cross_i[7:0]});
+      s3_kp_qi_high <= multiply_byte(cfg_kp_q, {s2_error_kp_cross_i[15], s2_error_kp_cross_i[15:8]});
       s3_ki_ii_low <= multiply_byte(cfg_ki_i, {1'b0, s2_error_ki_i[7:0]});
       s3_ki_ii_high <= multiply_byte(cfg_ki_i, {s2_error_ki_i[15], s2_error_ki_i[15:8]});
       s3_ki_qq_low <= multiply_byte(cfg_ki_q, {1'b0, s2_error_ki_q[7:0]});
       s3_ki_qq_high <= multiply_byte(cfg_ki_q, {s2_error_ki_q[15], s2_error_ki_q[15:8]});
-      s3_ki_iq_low <= multiply_byte(cfg_ki_i, {1'b0, s2_error_ki_q[7:0]});
-      s3_ki_iq_high <= multiply_byte(cfg_ki_i, {s2_error_ki_q[15], s2_error_ki_q[15:8]});
-      s3_ki_qi_low <= multiply_byte(cfg_ki_q, {1'b0, s2_error_ki_i[7:0]});
-      s3_ki_qi_high <= multiply_byte(cfg_ki_q, {s2_error_ki_i[15], s2_error_ki_i[15:8]});
+      s3_ki_iq_low <= multiply_byte(cfg_ki_i, {1'b0, s2_error_ki_cross_q[7:0]});
+      s3_ki_iq_high <= multiply_byte(cfg_ki_i, {s2_error_ki_cross_q[15], s2_error_ki_cross_q[15:8]});
+      s3_ki_qi_low <= multiply_byte(cfg_ki_q, {1'b0, s2_error_ki_cross_i[7:0]});
+      s3_ki_qi_high <= multiply_byte(cfg_ki_q, {s2_error_ki_cross_i[15], s2_error_ki_cross_i[15:8]});
       s3_valid <= s2_valid;
       s3_kly_i <= s2_kly_i;
       s3_kly_q <= s2_kly_q;
@@ -98,44 +102,31 @@ module llrf_pi (
     end
   end
 
-  // Join the byte products and form the complex sums (stage 4)
+  // Join the byte products and form the complex sums in one adder tree each (stage 4)
   logic signed [32:0] kp_sum_i;
   logic signed [32:0] kp_sum_q;
   logic signed [32:0] ki_sum_i;
   logic signed [32:0] ki_sum_q;
-  assign kp_sum_i = ((33'(s3_kp_ii_high) - 33'(s3_kp_qq_high)) <<< 8) + 33'(s3_kp_ii_low) - 33'(s3_kp_qq_low);
-  assign kp_sum_q = ((33'(s3_kp_iq_high) + 33'(s3_kp_qi_high)) <<< 8) + 33'(s3_kp_iq_low) + 33'(s3_kp_qi_low);
-  assign ki_sum_i = ((33'(s3_ki_ii_high) - 33'(s3_ki_qq_high)) <<< 8) + 33'(s3_ki_ii_low) - 33'(s3_ki_qq_low);
-  assign ki_sum_q = ((33'(s3_ki_iq_high) + 33'(s3_ki_qi_high)) <<< 8) + 33'(s3_ki_iq_low) + 33'(s3_ki_qi_low);
+  assign kp_sum_i = (33'(s3_kp_ii_high) <<< 8) - (33'(s3_kp_qq_high) <<< 8) + 33'(s3_kp_ii_low) - 33'(s3_kp_qq_low);
+  assign kp_sum_q = (33'(s3_kp_iq_high) <<< 8) + (33'(s3_kp_qi_high) <<< 8) + 33'(s3_kp_iq_low) + 33'(s3_kp_qi_low);
+  assign ki_sum_i = (33'(s3_ki_ii_high) <<< 8) - (33'(s3_ki_qq_high) <<< 8) + 33'(s3_ki_ii_low) - 33'(s3_ki_qq_low);
+  assign ki_sum_q = (33'(s3_ki_iq_high) <<< 8) + (33'(s3_ki_qi_high) <<< 8) + 33'(s3_ki_iq_low) + 33'(s3_ki_qi_low);
 
-  // Saturate the proportional term
-  logic signed [21:0] p_shift_i;
-  logic signed [21:0] p_shift_q;
-  assign p_shift_i = 22'(kp_sum_i >>> 11);
-  assign p_shift_q = 22'(kp_sum_q >>> 11);
+  // Saturate the proportional term, overflow shows in the bits above bit 25
+  function automatic logic signed [15:0] saturate_p(input logic signed [32:0] sum);
+    if (sum[32:26] == 7'h00 || sum[32:26] == 7'h7F) begin
+      return sum[26:11];
+    end else if (sum[32]) begin
+      return 16'sh8000;
+    end else begin
+      return 16'sh7FFF;
+    end
+  endfunction
 
   logic signed [15:0] p_i;
   logic signed [15:0] p_q;
-
-  always_comb begin
-    if (p_shift_i > 22'sd32767) begin
-      p_i = 16'sh7FFF;
-    end else if (p_shift_i < -22'sd32768) begin
-      p_i = 16'sh8000;
-    end else begin
-      p_i = p_shift_i[15:0];
-    end
-  end
-
-  always_comb begin
-    if (p_shift_q > 22'sd32767) begin
-      p_q = 16'sh7FFF;
-    end else if (p_shift_q < -22'sd32768) begin
-      p_q = 16'sh8000;
-    end else begin
-      p_q = p_shift_q[15:0];
-    end
-  end
+  assign p_i = saturate_p(kp_sum_i);
+  assign p_q = saturate_p(kp_sum_q);
 
   logic signed [15:0] s4_p_i;
   logic signed [15:0] s4_p_q;
@@ -176,28 +167,21 @@ module llrf_pi (
   assign accumulate_i = 27'(integrator_i) + 27'(s4_increment_i);
   assign accumulate_q = 27'(integrator_q) + 27'(s4_increment_q);
 
+  // Saturate to 24 bits, overflow shows in the top four bits
+  function automatic logic signed [23:0] saturate_integrator(input logic signed [26:0] total);
+    if (total[26:23] == 4'h0 || total[26:23] == 4'hF) begin
+      return total[23:0];
+    end else if (total[26]) begin
+      return 24'sh800000;
+    end else begin
+      return 24'sh7FFFFF;
+    end
+  endfunction
+
   logic signed [23:0] saturated_i;
   logic signed [23:0] saturated_q;
-
-  always_comb begin
-    if (accumulate_i > 27'sd8388607) begin
-      saturated_i = 24'sh7FFFFF;
-    end else if (accumulate_i < -27'sd8388608) begin
-      saturated_i = 24'sh800000;
-    end else begin
-      saturated_i = accumulate_i[23:0];
-    end
-  end
-
-  always_comb begin
-    if (accumulate_q > 27'sd8388607) begin
-      saturated_q = 24'sh7FFFFF;
-    end else if (accumulate_q < -27'sd8388608) begin
-      saturated_q = 24'sh800000;
-    end else begin
-      saturated_q = accumulate_q[23:0];
-    end
-  end
+  assign saturated_i = saturate_integrator(accumulate_i);
+  assign saturated_q = saturate_integrator(accumulate_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

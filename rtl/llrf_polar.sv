@@ -27,11 +27,12 @@ module llrf_polar (
   localparam logic [8:0] PHASE_VECTOR_KLY   = 9'd401;
   localparam logic [8:0] PHASE_DIFFERENCE   = 9'd418;
   localparam logic [8:0] PHASE_PHASE_GAIN   = 9'd419;
-  localparam logic [8:0] PHASE_AMP_STEP     = 9'd420;
-  localparam logic [8:0] PHASE_INTEGRATE    = 9'd421;
-  localparam logic [8:0] PHASE_SCALE        = 9'd422;
-  localparam logic [8:0] PHASE_ROTATE       = 9'd424;
-  localparam logic [8:0] PHASE_RESULT       = 9'd441;
+  localparam logic [8:0] PHASE_SETTINGS     = 9'd421;
+  localparam logic [8:0] PHASE_PHASE_STEP   = 9'd422;
+  localparam logic [8:0] PHASE_INTEGRATE    = 9'd423;
+  localparam logic [8:0] PHASE_SCALE        = 9'd424;
+  localparam logic [8:0] PHASE_ROTATE       = 9'd428;
+  localparam logic [8:0] PHASE_RESULT       = 9'd445;
   localparam logic [8:0] PHASE_APPLY        = 9'd511;
 
   logic [8:0] period_count;
@@ -96,31 +97,42 @@ module llrf_polar (
   logic signed [37:0] product;
   logic signed [23:0] phase_accumulator;
 
-  always_comb begin
-    cordic_start = 1'b0;
-    cordic_vectoring = 1'b1;
-    cordic_x_in = {{2{drive_sum_i[23]}}, drive_sum_i[23:8], 2'b00};
-    cordic_y_in = {{2{drive_sum_q[23]}}, drive_sum_q[23:8], 2'b00};
-    cordic_z_in = 16'd0;
-    case (period_count)
-      PHASE_VECTOR_DRIVE: begin
-        cordic_start = 1'b1;
-      end
-      PHASE_VECTOR_KLY: begin
-        cordic_start = 1'b1;
-        cordic_x_in = {{2{kly_sum_i[23]}}, kly_sum_i[23:8], 2'b00};
-        cordic_y_in = {{2{kly_sum_q[23]}}, kly_sum_q[23:8], 2'b00};
-      end
-      PHASE_ROTATE: begin
-        cordic_start = 1'b1;
-        cordic_vectoring = 1'b0;
-        cordic_x_in = 20'(product >>> 14);
-        cordic_y_in = 20'd0;
-        cordic_z_in = phase_accumulator[23:8];
-      end
-      default: begin
-      end
-    endcase
+  // Register the start and its operands one edge ahead, so the decode stays out of the first step
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cordic_start <= 1'b0;
+      cordic_vectoring <= 1'b1;
+      cordic_x_in <= 20'd0;
+      cordic_y_in <= 20'd0;
+      cordic_z_in <= 16'd0;
+    end else begin
+      cordic_start <= 1'b0;
+      case (period_count)
+        PHASE_VECTOR_DRIVE - 9'd1: begin
+          cordic_start <= 1'b1;
+          cordic_vectoring <= 1'b1;
+          cordic_x_in <= {{2{drive_sum_i[23]}}, drive_sum_i[23:8], 2'b00};
+          cordic_y_in <= {{2{drive_sum_q[23]}}, drive_sum_q[23:8], 2'b00};
+          cordic_z_in <= 16'd0;
+        end
+        PHASE_VECTOR_KLY - 9'd1: begin
+          cordic_start <= 1'b1;
+          cordic_vectoring <= 1'b1;
+          cordic_x_in <= {{2{kly_sum_i[23]}}, kly_sum_i[23:8], 2'b00};
+          cordic_y_in <= {{2{kly_sum_q[23]}}, kly_sum_q[23:8], 2'b00};
+          cordic_z_in <= 16'd0;
+        end
+        PHASE_ROTATE - 9'd1: begin
+          cordic_start <= 1'b1;
+          cordic_vectoring <= 1'b0;
+          cordic_x_in <= 20'(product >>> 14);
+          cordic_y_in <= 20'd0;
+          cordic_z_in <= phase_accumulator[23:8];
+        end
+        default: begin
+        end
+      endcase
+    end
   end
 
   llrf_cordic u_cordic (
@@ -157,14 +169,18 @@ module llrf_polar (
     end
   end
 
-  // Share one multiplier with registered operands
+  // Share one multiplier with registered operands and registered byte products
   logic signed [20:0] multiplier_a;
   logic signed [16:0] multiplier_b;
+  logic signed [29:0] product_low;
+  logic signed [29:0] product_high;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       multiplier_a <= 21'sd0;
       multiplier_b <= 17'sd0;
+      product_low <= 30'sd0;
+      product_high <= 30'sd0;
       product <= 38'sd0;
     end else begin
       case (period_count)
@@ -183,37 +199,60 @@ module llrf_polar (
         default: begin
         end
       endcase
-      product <= multiplier_a * multiplier_b;
+      product_low <= multiplier_a * $signed({1'b0, multiplier_b[7:0]});
+      product_high <= multiplier_a * $signed(multiplier_b[16:8]);
+      product <= (38'(product_high) <<< 8) + 38'(product_low);
     end
   end
 
-  // Integrate amplitude and phase, hold below the threshold
-  logic signed [21:0] amp_step;
-  logic [23:0]        amp_accumulator;
-  logic               polar_enabled;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      amp_step <= 22'sd0;
-    end else if (period_count == PHASE_AMP_STEP) begin
-      amp_step <= 22'(product >>> 16);
-    end
-  end
-
+  // Take the settings and the amplitude sum two edges before the integrators load
   logic signed [18:0] threshold;
   logic               above_threshold;
   assign threshold = $signed({3'd0, cfg_polar_threshold});
   assign above_threshold = 19'(drive_magnitude >>> 2) >= threshold && 19'(kly_level) >= threshold;
 
+  logic [23:0]        amp_accumulator;
+  logic               polar_enabled;
+  logic               update_allowed;
+  logic [15:0]        amp_min;
+  logic [15:0]        amp_max;
+  logic [14:0]        phase_limit;
   logic signed [25:0] amp_total;
+  logic signed [25:0] phase_total;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      polar_enabled <= 1'b0;
+      update_allowed <= 1'b0;
+      amp_min <= 16'd0;
+      amp_max <= 16'd0;
+      phase_limit <= 15'd0;
+      amp_total <= 26'sd0;
+    end else if (period_count == PHASE_SETTINGS) begin
+      polar_enabled <= cfg_polar_enable;
+      update_allowed <= above_threshold;
+      amp_min <= cfg_polar_amp_min;
+      amp_max <= cfg_polar_amp_max;
+      phase_limit <= cfg_polar_phase_limit;
+      amp_total <= $signed({2'b00, amp_accumulator}) + 26'(product >>> 16);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_total <= 26'sd0;
+    end else if (period_count == PHASE_PHASE_STEP) begin
+      phase_total <= 26'(phase_accumulator) + 26'(product >>> 16);
+    end
+  end
+
+  // Apply the lower bound first, so the upper bound wins when they cross
   logic signed [25:0] amp_low;
   logic signed [25:0] amp_high;
   logic [23:0]        amp_clamped;
-  assign amp_total = $signed({2'b00, amp_accumulator}) + 26'(amp_step);
-  assign amp_low = $signed({2'b00, cfg_polar_amp_min, 8'd0});
-  assign amp_high = $signed({2'b00, cfg_polar_amp_max, 8'd0});
+  assign amp_low = $signed({2'b00, amp_min, 8'd0});
+  assign amp_high = $signed({2'b00, amp_max, 8'd0});
 
-  // Apply the lower bound first, so the upper bound wins when they cross
   always_comb begin
     if (amp_total < amp_low) begin
       amp_clamped = amp_low[23:0];
@@ -225,12 +264,10 @@ module llrf_polar (
     end
   end
 
-  logic signed [25:0] phase_total;
   logic signed [25:0] phase_high;
   logic signed [25:0] phase_low;
   logic signed [23:0] phase_clamped;
-  assign phase_total = 26'(phase_accumulator) + 26'(product >>> 16);
-  assign phase_high = $signed({3'd0, cfg_polar_phase_limit, 8'd0});
+  assign phase_high = $signed({3'd0, phase_limit, 8'd0});
   assign phase_low = -phase_high;
 
   always_comb begin
@@ -243,19 +280,18 @@ module llrf_polar (
     end
   end
 
+  // Integrate amplitude and phase, hold below the threshold
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       amp_accumulator <= 24'h400000;
       phase_accumulator <= 24'sd0;
       polar_hold <= 1'b0;
-      polar_enabled <= 1'b0;
     end else if (period_count == PHASE_INTEGRATE) begin
-      polar_enabled <= cfg_polar_enable;
-      if (!cfg_polar_enable) begin
+      if (!polar_enabled) begin
         amp_accumulator <= 24'h400000;
         phase_accumulator <= 24'sd0;
         polar_hold <= 1'b1;
-      end else if (above_threshold) begin
+      end else if (update_allowed) begin
         amp_accumulator <= amp_clamped;
         phase_accumulator <= phase_clamped;
         polar_hold <= 1'b0;

@@ -38,24 +38,24 @@ module llrf_sum (
   assign ff_i = sweep_busy ? 16'sd0 : $signed(ff_term_i);
   assign ff_q = sweep_busy ? 16'sd0 : $signed(ff_term_q);
 
-  // Add the terms
+  // Add the terms, each sum in one adder tree
   logic signed [17:0] pi_sum_i;
   logic signed [17:0] pi_sum_q;
   logic signed [17:0] drive_sum_i;
   logic signed [17:0] drive_sum_q;
   assign pi_sum_i = 18'($signed(s5_p_i)) + 18'($signed(s5_integral_i));
   assign pi_sum_q = 18'($signed(s5_p_q)) + 18'($signed(s5_integral_q));
-  assign drive_sum_i = pi_sum_i + 18'(comb_i) + 18'(ff_i);
-  assign drive_sum_q = pi_sum_q + 18'(comb_q) + 18'(ff_q);
+  assign drive_sum_i = 18'($signed(s5_p_i)) + 18'($signed(s5_integral_i)) + 18'(comb_i) + 18'(ff_i);
+  assign drive_sum_q = 18'($signed(s5_p_q)) + 18'($signed(s5_integral_q)) + 18'(comb_q) + 18'(ff_q);
 
-  // Saturate to 16 bits
+  // Saturate to 16 bits, overflow shows in the top three bits
   function automatic logic [15:0] saturate(input logic signed [17:0] value);
-    if (value > 18'sd32767) begin
-      return 16'h7FFF;
-    end else if (value < -18'sd32768) begin
+    if (value[17:15] == 3'b000 || value[17:15] == 3'b111) begin
+      return value[15:0];
+    end else if (value[17]) begin
       return 16'h8000;
     end else begin
-      return value[15:0];
+      return 16'h7FFF;
     end
   endfunction
 
