@@ -354,6 +354,14 @@ stage. Samples already in the pipeline see the new values only in the stages tha
 
 A change of the turn length in effect at a boundary starts a clear sweep at that boundary.
 
+The comb is the exception. It reads its history and forms the filter and the average several cycles
+before the sample reaches the sum stage, so it takes its settings earlier in the sample's life. Around
+a boundary b that changes the comb settings, the samples up to b + 6 can still use the previous delay,
+and a few samples after b can still use the previous coefficients, weight or gain. The reference model
+takes every setting at the boundary, so its comb output differs from the design's in these few samples.
+The bit-exact cases therefore commit comb settings only before the data starts. A commit that changes
+the comb settings while the loop runs gives a short mixed transition of at most seven samples.
+
 Pipeline and latency
 ====================
 
