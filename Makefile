@@ -85,11 +85,6 @@ eco: final
 	$(call stage,eco,final,ECO,flow/eco.tcl,$(RESULTS)/7_eco.odb,\
 	  ECO_INPUT=$(RESULTS)/6_final.odb ECO_OUTPUT=$(RESULTS)/7_eco.odb $(OPENROAD) flow/eco.tcl)
 
-# Sign-off of the whole run
-signoff: gds eco
-	$(MAKE) --no-print-directory check-floorplan
-	signoff run -j $(NUM_CORES) signoff/llrf.toml
-
 # Floorplan and scan check on the placed database
 check-floorplan:
 	CHECK_DB=$(RESULTS)/3_place.odb CHECK_FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb \
@@ -154,3 +149,105 @@ placed-timing:
 # Layout picture
 picture:
 	openroad -python -exit flow/layout_image.py $(PICTURE_DB) $(PICTURE)
+
+# Skew schedule check
+# The routed database and its parasitics are used once they exist, else the
+# database after the clock tree with parasitics estimated from placement.
+SCHEDULE_DB ?= $(if $(wildcard $(RESULTS)/6_final.spef),$(RESULTS)/6_final.odb,$(RESULTS)/4_cts.odb)
+SCHEDULE_SPEF ?= $(if $(wildcard $(RESULTS)/6_final.spef),$(RESULTS)/6_final.spef)
+SCHEDULE_ENV = SCHEDULE_DB=$(SCHEDULE_DB) SCHEDULE_SPEF=$(SCHEDULE_SPEF) \
+  SCHEDULE_SDC=constraints/llrf_flow.sdc SCHEDULE_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+  SCHEDULE_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)"
+
+.PHONY: check-schedule check-schedule-fault
+
+check-schedule:
+	$(SCHEDULE_ENV) SCHEDULE_FILE=constraints/skew_schedule.csv $(OPENROAD) scripts/check_schedule.tcl
+
+# Prove that the check fails on a changed plan and on a line it can't read
+check-schedule-fault:
+	@mkdir -p $(WORK)/fault
+	sed '/u_buffer1/s/,-0.8,/,-0.4,/' constraints/skew_schedule.csv > $(WORK)/fault/plan_changed.csv
+	sed '/u_table_q.u_macro.A_CLK/s/,-0.8,/,-0.8 ns,/' constraints/skew_schedule.csv > $(WORK)/fault/unparsed.csv
+	@for fault in plan_changed unparsed; do \
+	  if $(SCHEDULE_ENV) SCHEDULE_FILE=$(WORK)/fault/$$fault.csv $(OPENROAD) scripts/check_schedule.tcl; then \
+	    echo "check-schedule-fault: the check passed $$fault.csv"; exit 1; \
+	  fi; \
+	  echo "check-schedule-fault: the check failed on $$fault.csv as it must"; \
+	done
+
+# Sign-off
+# The own checks judge the final database; name another with SIGNOFF_DB,
+# e.g. make scan-sim SIGNOFF_DB=$(RESULTS)/3_place.odb.
+SIGNOFF_DB ?= $(RESULTS)/6_final.odb
+FAULTS := build/signoff-faults
+
+.PHONY: scan-sim scan-sim-fault reset-xcheck reset-xcheck-fault hold-buffers checks
+
+# Write the netlist of a database
+# $(1) database, $(2) netlist
+define write_netlist
+	@mkdir -p $(dir $(2))
+	@printf '%s\n' 'read_db $(1)' 'write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $(2)' > $(2).tcl
+	@$(OPENROAD) $(2).tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
+endef
+
+# Shift a pattern through every scan chain
+scan-sim:
+	SCAN_DB=$(SIGNOFF_DB) scripts/scan_shift_sim.sh
+
+# Prove that the simulation fails on a chain with one connection cut
+scan-sim-fault:
+	$(call write_netlist,$(SIGNOFF_DB),$(FAULTS)/scan/intact.v)
+	@sed "0,/\.SCD(/s/\.SCD([^)]*)/.SCD(1'b0)/" $(FAULTS)/scan/intact.v > $(FAULTS)/scan/cut.v
+	@if cmp -s $(FAULTS)/scan/intact.v $(FAULTS)/scan/cut.v; then \
+	  echo "scan-sim-fault: no scan connection was cut"; exit 1; \
+	fi
+	@echo "scan-sim-fault: tied the first SCD pin of the netlist to 0"
+	@if SCAN_DB=$(SIGNOFF_DB) SCAN_WORK=$(FAULTS)/scan SCAN_NETLIST=$(FAULTS)/scan/cut.v \
+	  scripts/scan_shift_sim.sh; then \
+	  echo "scan-sim-fault: the simulation passed a cut chain"; exit 1; \
+	fi
+	@grep -q 'SCAN FAIL: [0-9]* mismatches' $(FAULTS)/scan/sim.log || \
+	  { echo "scan-sim-fault: the simulation failed for another reason"; exit 1; }
+	@echo "scan-sim-fault: the simulation failed as it must"
+
+# Apply each reset from an unknown state
+reset-xcheck:
+	RESET_DB=$(SIGNOFF_DB) scripts/reset_xcheck.sh
+
+# Prove that the simulation fails on an output flop without its reset
+reset-xcheck-fault:
+	$(call write_netlist,$(SIGNOFF_DB),$(FAULTS)/reset/intact.v)
+	@awk -v flop=u_output.drive_valid -f tb/reset/cut_reset.awk $(FAULTS)/reset/intact.v > $(FAULTS)/reset/cut.v
+	@echo "reset-xcheck-fault: tied RESET_B of u_output.drive_valid high"
+	@if RESET_WORK=$(FAULTS)/reset RESET_NETLIST=$(FAULTS)/reset/cut.v scripts/reset_xcheck.sh; then \
+	  echo "reset-xcheck-fault: the simulation passed a flop without reset"; exit 1; \
+	fi
+	@grep -q 'RESET FAIL: [0-9]* unknown samples' $(FAULTS)/reset/sim.log || \
+	  { echo "reset-xcheck-fault: the simulation failed for another reason"; exit 1; }
+	@echo "reset-xcheck-fault: the simulation failed as it must"
+
+# Count the cells that hold repair added
+hold-buffers:
+	HOLD_DB=$(SIGNOFF_DB) $(OPENROAD) scripts/check_hold_buffers.tcl
+
+# Run every own check, and report all that fail
+checks:
+	@failed=""; \
+	for check in scan-sim reset-xcheck hold-buffers check-schedule check-floorplan; do \
+	  echo "checks: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; \
+	echo "checks: all passed"
+
+# Sign-off of the whole run
+# The own checks run even when the signoff command fails, so that one run
+# lists every miss.
+signoff: gds eco
+	@status=0; \
+	signoff run -j $(NUM_CORES) signoff/llrf.toml || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status

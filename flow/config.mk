@@ -83,8 +83,11 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {300 100}
 
 # Clock tree
 # The kit's fanout limit of 8 binds the tree too, at the leaves and along
-# the root. The constraints are read again once the tree is built, and
-# timing is repaired at global routing (see flow/cts.tcl).
+# the root. The SRAM clock pins are taken off before the tree is built and
+# driven afterwards by a branch of their own, early by the offsets of
+# constraints/skew_schedule.csv (flow/skew.tcl). The constraints are read
+# again once the tree is built, and timing is repaired at global routing
+# (see flow/cts.tcl).
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100

@@ -1,4 +1,7 @@
-# Verona-LLRF constraints after the clock tree
+# Verona-LLRF steps after the clock tree
+source $::env(LLRF_ROOT)/flow/skew.tcl
+
+# Read the constraints for the built tree
 # Port budgets count from the built tree's mean arrival and the scan trees
 # get their own clocks, so the constraints are read again here and written
 # with this stage. Timing is repaired at global routing, in a fresh session:

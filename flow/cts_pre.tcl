@@ -1,0 +1,41 @@
+# Verona-LLRF steps ahead of the clock tree
+source $::env(LLRF_ROOT)/flow/halos.tcl
+
+# Take the SRAM clock pins off the tree
+# Left on, they form a macro tree that the builder balances late against the
+# registers. The SRAM clock branch gives them their early arrival once the
+# register tree stands.
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+      incr count
+    }
+  }
+}
+puts "sram clock: $count pins taken off the tree"
+
+# Move each clock multiplexer next to its clock pin
+# Placement leaves them where their scan inputs pull them, up to 720 um from
+# the functional clock pin; that wire into a mux2 cost 0.6 ns of insertion.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach mux {u_clk_dsp_mux.u_cell u_clk_evt_mux.u_cell u_clk_apb_mux.u_cell} {
+  set inst [$block findInst $mux]
+  if {$inst eq "NULL"} {
+    error "clock mux $mux not found"
+  }
+  set port [lindex [[[$inst findITerm A0] getNet] getBTerms] 0]
+  set pin [$port getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 4 * $site_width)}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - $row_height)}]
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+  set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts "clock mux: $mux moved to [expr {$x / 1000.0}] [expr {$y / 1000.0}] um, next to [$port getName]"
+}
