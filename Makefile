@@ -41,7 +41,7 @@ define stage
 	fi
 endef
 
-.PHONY: ci ci-model ci-function all synth floorplan global-place place cts route final gds eco signoff ci-flow \
+.PHONY: ci ci-model ci-function all synth floorplan global-place legal place cts route final gds eco signoff ci-flow \
   cases bench check-floorplan check-floorplan-fault
 
 all: place
@@ -59,9 +59,13 @@ global-place: floorplan
 	$(call stage,global-place,floorplan,Placement,flow/scan.tcl,$(RESULTS)/3_3_place_gp.odb,\
 	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
-place: global-place
-	$(call stage,place,global-place,Placement|Legalization reach|Placement repair,,$(RESULTS)/3_place.odb,\
-	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing && \
+legal: global-place
+	$(call stage,legal,global-place,Placement|Legalization reach,,$(RESULTS)/3_5_place_dp.odb,\
+	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+place: legal
+	$(call stage,place,legal,Placement repair,,$(RESULTS)/3_6_place_repair_timing.odb,\
+	  $(ORFS) do-3_6_place_repair_timing && \
 	  cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb)
 
 cts: place
@@ -112,10 +116,10 @@ check-floorplan-fault:
 	  echo "check-floorplan-fault: the check failed as it must"; \
 	fi
 
-# Flow through placement, as in CI
+# Flow through detailed placement, as in CI
 # Keep-outs are judged on the legalized cells, so the check waits for
 # detailed placement.
-ci-flow: place
+ci-flow: legal
 	$(MAKE) --no-print-directory check-floorplan
 	signoff run -j $(NUM_CORES) signoff/llrf.toml --early $(RESULTS)/3_place.odb
 
@@ -139,7 +143,7 @@ ci-model:
 	for doc in doc/*.rst; do python3 -m docutils --halt=warning $$doc /dev/null || exit 1; done
 
 ci-function:
-	signoff run -j 4 signoff/llrf.toml --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run -j 4 signoff/llrf.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # Placed timing by clock at the slow corner
 placed-timing:

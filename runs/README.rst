@@ -47,9 +47,19 @@ that gives the figure.
      - --
      - --
      - 718,646
+   * - r04
+     - 07870c5
+     - clock tree
+     - -0.108 legalized, +0.061 repaired
+     - -0.471, 0.000
+     - --
+     - --
+     - --
+     - 765,124
 
 Records of the runs that decided something:
 
 * `r01 first synthesis <r01_first_synthesis.rst>`_: the cell count and the choice of ``COMB_TAPS``.
 * `r02 trial placement <r02_trial_placement.rst>`_: multiplier stages too long after placement.
 * `r03 placement with split multipliers <r03_placement.rst>`_: placed timing within the pre-route limit.
+* `r04 RTL freeze, placement and the clock tree <r04_freeze.rst>`_: area at freeze and the skew schedule.

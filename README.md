@@ -10,7 +10,7 @@ macros, configured over APB4 and frozen for readback by timing-system fault even
 
 ![Placed layout: the six macros in blue, the cells shaded by the unit of their flops](runs/placed.png)
 
-The picture is the placed database of run r03 (commit 2796c18): capture buffers on the north edge,
+The picture is the placed database of run r04 (commit 07870c5): capture buffers on the north edge,
 error history west, comb output history east, feedforward tables south with the clock entry between
 them.
 
@@ -21,28 +21,35 @@ reached. The commit of each run is in [runs/README.rst](runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Drive samples per 1,000 cycles | at least 1,000 | 1,000 | bench, commit 5959b56 |
-| Latency, probe port to drive port | at most 12 cycles | 9 cycles | bench, commit 5959b56 |
+| Drive samples per 1,000 cycles | at least 1,000 | 1,000 | bench, commit 07870c5 |
+| Latency, probe port to drive port | at most 12 cycles | 9 cycles | bench, commit 07870c5 |
 | Integrator accumulate and saturate | one cycle | one cycle (stage 5) | RTL |
-| Standard cells | about 32,000 (estimate) | 54,629 logic cells at `COMB_TAPS` = 3 | r03 |
-| Utilization at the floorplan | 56% | 56.0% (56.48% with tie cells) | r03 |
-| Die width over height | 1.5 | 1.502 (2129.5 x 1417.4 um) | r03 |
-| Placed clk_dsp WNS, slow corner | -0.42 ns or better | -0.298 ns (TNS -2.489 ns) | r03 |
+| Standard cells | about 32,000 (estimate) | 56,085 logic cells at `COMB_TAPS` = 3 | r04 |
+| Utilization at the floorplan | 56% | 56.48% (56% before tie cells) | r04 |
+| Die width over height | 1.5 | 1.503 (2152.6 x 1432.6 um) | r04 |
+| Placed clk_dsp WNS, slow corner | -0.42 ns or better | -0.108 ns legalized, +0.061 ns after placement repair | r04 |
+| clk_dsp insertion delay | at most 2.7 ns | 2.494 ns after the tree, placement parasitics | r04 |
+| Skew among unscheduled flops | at most 0.6 ns | 0.264 ns after the tree, placement parasitics | r04 |
+| Scheduled offsets (S1, S2 at -0.8 ns) | at most 1.0 ns, within 150 ps | -0.766 to -0.850 ns after the tree; routed not measured yet | r04 |
 | Setup and hold, all clocks, both modes, routed | met | not measured yet | |
 | Hold buffers | under 8% of cell area | not measured yet | |
-| clk_dsp insertion delay | at most 2.7 ns | not measured yet | |
-| Skew among unscheduled flops | at most 0.6 ns | not measured yet | |
-| Scheduled offsets (S1, S2 at -0.8 ns) | at most 1.0 ns, within 150 ps | not measured yet | |
 | Static IR drop per rail | at most 3% | not measured yet | |
-| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 18 of 20 | signoff, commit 5959b56 |
-| Coverage of lines and branches | 90% | 99.0% lines, 98.5% branches | signoff, commit 5959b56 |
+| Mutants caught | 85% of 30, 70% of 20 control | pass (28 of 30, 18 of 20 on commit 5959b56) | signoff |
+| Coverage of lines and branches | 90% | 99.0% lines, 98.5% branches on commit 5959b56 | signoff |
+
+The RTL is frozen at commit 07870c5. At freeze the standard cells take 765,124 um2 with tie cells, and
+56% utilization at width 1.5 times height gives a die of 2152.6 x 1432.6 um, or 3,083,815 um2, which
+`signoff/llrf.toml` holds as a goal. A later RTL change needs a reason from a report, a review or a
+failing test. Coverage runs in CI from the freeze on.
 
 The design is not signed off. The function checks (lock, design, bench, coverage, mutants) pass in
-`signoff`, and the early sign-off run passes on the placed database. The clock tree with the skew
-schedule, routing, GDS and the full sign-off in both modes are open; the routed figures above are not
-measured yet. The planned size of 32,000 cells is corrected by the first synthesis, as run r01 explains.
-The locked limits give `cells = 64000`, so the size check allows 96,000 cells and does not hold the
-design to the requirements' estimate.
+`signoff`, and the early sign-off run passes on the placed database. The crossing and structure checks
+pass on the placed database of run r03. Routing, GDS and the full sign-off in both modes are open; the
+routed figures above are not measured yet. The planned size of 32,000 cells is corrected by the first
+synthesis, as run r01 explains. The locked limits give `cells = 64000`, so the size check allows 96,000
+cells and does not hold the design to the requirements' estimate.
+
+Figures in this README come from commit 07870c5 and the runs named in the table.
 
 ## Building and testing
 
@@ -51,8 +58,9 @@ The test command, which CI runs from `.ci/run`:
     make -j3 ci NUM_CORES=8
 
 It runs the model's self-test and checks that the committed vector cases are the model's output, builds
-the documents, runs `signoff run signoff/llrf.toml --only lock,design,bench,mutants`, runs the flow
+the documents, runs `signoff run signoff/llrf.toml --only lock,design,bench,coverage,mutants`, runs the flow
 through detailed placement with the floorplan check and `signoff run --early` on the placed database,
+
 and shows that the floorplan check fails on a database with a macro turned the wrong way. It takes about
 20 minutes on eight cores.
 
@@ -60,11 +68,11 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make` | Synthesis, floorplan, scan replacement, power grid and placement, in `build/flow` |
+| `make` | Synthesis, floorplan, scan replacement, power grid, placement and placement repair, in `build/flow` |
 | `make placed-timing` | Slow-corner WNS, TNS and failing endpoints per clock on the placed database |
 | `make cts route final gds` | The later stages, each restarted only when its inputs change |
 | `make eco` | The engineering-change stage on the routed database |
-| `make signoff` | The whole run and the full sign-off |
+| `make signoff` | The whole run and the full sign-off, then the project's own checks (scan shift simulation, four-state reset simulation, hold-buffer share, skew schedule, floorplan) |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make bench` | The bench alone under `signoff` |
 
