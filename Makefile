@@ -14,7 +14,7 @@ export TMPDIR ?= /tmp
 SYNTH_FILES := constraints/llrf_flow.sdc $(sort $(wildcard rtl/*.sv))
 FLOORPLAN_FILES := flow/netlist.tcl flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl \
   flow/io.tcl flow/scan.tcl flow/pdn.tcl
-CTS_FILES := flow/halos.tcl flow/cts_pre.tcl flow/skew.tcl flow/cts.tcl constraints/llrf_flow.sdc \
+CTS_FILES := flow/halos.tcl flow/cts_pre.tcl flow/skew.tcl flow/cts.tcl constraints/llrf_flow.sdc constraints/llrf_flow_tree.sdc \
   constraints/skew_schedule.csv
 ROUTE_FILES := flow/route.tcl
 

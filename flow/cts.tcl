@@ -9,3 +9,6 @@ source $::env(LLRF_ROOT)/flow/skew.tcl
 # applied by the timer, which then times functional against scan clocks.
 set ::clock_tree_built 1
 read_sdc $::env(LLRF_FLOW_SDC)
+
+# Budget the scan ports from the scan trees
+read_sdc $::env(LLRF_ROOT)/constraints/llrf_flow_tree.sdc
