@@ -349,18 +349,56 @@ Staged registers live in ``clk_apb`` and shadow registers in ``clk_dsp``. A comm
 the first turn boundary after ``clk_dsp`` sees it. At that boundary edge b every shadow register loads
 from its staged register, and the arm and rearm commands act. A register that loads at edge e computes
 with the shadow values as they stand just before e, so registers that load at b + 1 and later use the
-new set. The sample that enters stage 1 at b, at position 0, is the first to see the new set in every
-stage. Samples already in the pipeline see the new values only in the stages that they reach after b.
+new set.
+
+Sample n takes each setting at one edge, given in the table below relative to its stage-1 edge n, and
+uses the new value when that edge is later than b. Most settings are taken in the stage that uses them.
+The comb reads its history and average ahead of the sum stage, so it takes its delay and coefficients
+before the sample enters stage 1, and tap j takes the delay with the history read of sample n - j. With
+three taps, the samples from b - 3 to b + 8 can mix the previous and the new comb settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Setting
+     - Edge at which sample n takes it
+   * - Setpoint
+     - n + 1
+   * - kp, ki
+     - n + 2
+   * - ``pi_enable``
+     - n + 4
+   * - Comb delay D, for tap j
+     - n - 6 - j
+   * - Comb coefficients
+     - n - 2
+   * - Comb weight w
+     - n
+   * - Comb gain
+     - n + 2
+   * - ``comb_enable``, ``ff_enable``
+     - n + 4
+   * - ``ff_learn``, learning delay Lf
+     - n + 1
+   * - Learning gain
+     - n + 6 at an odd position, n + 7 at an even position
+   * - Drive limit lim
+     - n + 7
+   * - Polar ka, kph
+     - 512j + 418, 512j + 419 of period j
+   * - ``polar_enable``, thr, amplitude and phase limits
+     - 512j + 421 of period j
+   * - Polar delay Dp
+     - n + 1, when the klystron sum adds the sample
+   * - Turn length
+     - b
+
+The polar settings taken in period j act on the correction of the next period, so a boundary late in a
+period reaches the correction one period later. Because Dp is compared with the
+period count at every edge, a boundary inside the klystron window can shorten, extend or restart it.
 
 A change of the turn length in effect at a boundary starts a clear sweep at that boundary.
-
-The comb is the exception. It reads its history and forms the filter and the average several cycles
-before the sample reaches the sum stage, so it takes its settings earlier in the sample's life. Around
-a boundary b that changes the comb settings, the samples up to b + 6 can still use the previous delay,
-and a few samples after b can still use the previous coefficients, weight or gain. The reference model
-takes every setting at the boundary, so its comb output differs from the design's in these few samples.
-The bit-exact cases therefore commit comb settings only before the data starts. A commit that changes
-the comb settings while the loop runs gives a short mixed transition of at most seven samples.
 
 Pipeline and latency
 ====================

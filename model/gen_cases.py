@@ -15,9 +15,14 @@ CASES_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 # load at edge 480 and the polar period that still saw the reset settings are
 # then over, so every case checks the data path alone.
 QUIET_CYCLES = 1024
+SWEEP_END = 512
 TURN = 480
 IDLE = (0, 0, 0, 0, 0, 0, 0)
 END_OF_LIST = (0xFFFF, 0x0000_0000)
+
+# A configuration word {16'hFFFE, b} starts the writes of a later commit, which
+# the testbench stages after boundary b - 480 and which loads at boundary b.
+COMMIT_AT = 0xFFFE
 
 CONTROL = 0x004
 SETPOINT = 0x010
@@ -80,8 +85,10 @@ class RandomWalk:
 class ClosedLoopPlant:
     """Cavity and klystron probes as delayed, scaled copies of the drive."""
 
-    def __init__(self, seed, delay, klystron, cavity1, cavity2, walk_step, walk_bound):
+    def __init__(self, seed, delay, klystron, cavity1, cavity2, walk_step, walk_bound,
+                 quiet=QUIET_CYCLES):
         self.rng = random.Random(seed)
+        self.quiet = quiet
         self.delay = delay
         self.klystron = klystron
         self.cavity1 = cavity1
@@ -89,7 +96,7 @@ class ClosedLoopPlant:
         self.walks = [RandomWalk(self.rng, walk_step, walk_bound) for _ in range(4)]
 
     def __call__(self, n, outputs):
-        if n < QUIET_CYCLES:
+        if n < self.quiet:
             return IDLE
         _, drive_i, drive_q = outputs[n - 1 - self.delay]
         drive = (drive_i, drive_q)
@@ -251,23 +258,134 @@ def comb_dither():
     return registers, 50 * TURN, stimulus
 
 
+def reconfig():
+    """Commits that change every setting while the loop runs."""
+    delay = 30
+
+    # Start the probes right after the reset sweep. Only a boundary at 960 lies
+    # between the edges at which the polar loop takes its settings and the end
+    # of its period, and the table entries used around 1440 are learned from
+    # the first samples. The boundary at 960 ends a turn that learns at odd
+    # positions, the one at 1440 a turn that learns at even positions, and the
+    # one at 2400 falls inside the klystron window.
+    registers = [
+        (SETPOINT, pair(3000, -1200)),
+        (KP, pair(1024, 300)),
+        (KI, pair(40, -20)),
+        (COMB_GAIN, pair(2000, -1500)),
+        (COMB_COEF01, pair(12000, -6000)),
+        (COMB_COEF23, pair(3000, -1500)),
+        (COMB_CONFIG, (3 << 8) | 13),
+        (FF_GAIN, pair(8000, 2000)),
+        (FF_CONFIG, 9 + delay),
+        (POLAR_GAIN, pair(65535, 65535)),
+        (POLAR_CONFIG, pair(delay + 4, 200)),
+        (DRIVE_LIMIT, 4000),
+        (CONTROL, PI_ENABLE | COMB_ENABLE | FF_ENABLE | FF_LEARN | POLAR_ENABLE),
+
+        # Change the numbers and hide the table while it learns
+        (COMMIT_AT, 2 * TURN),
+        (SETPOINT, pair(2500, -900)),
+        (KP, pair(1400, -200)),
+        (KI, pair(60, 10)),
+        (COMB_GAIN, pair(-2500, 1800)),
+        (COMB_COEF01, pair(10000, -4000)),
+        (COMB_COEF23, pair(5000, 0)),
+        (COMB_CONFIG, (5 << 8) | 40),
+        (FF_GAIN, pair(6000, -3000)),
+        (FF_CONFIG, 45),
+        (POLAR_GAIN, pair(40000, 50000)),
+        (POLAR_CONFIG, pair(100, 300)),
+        (POLAR_AMP_LIMIT, pair(0x3000, 0x5000)),
+        (POLAR_PHASE_LIMIT, 3000),
+        (DRIVE_LIMIT, 2500),
+        (CONTROL, PI_ENABLE | COMB_ENABLE | FF_LEARN | POLAR_ENABLE),
+
+        # Stop the PI loop, the comb, learning and the polar loop, and show the table
+        (COMMIT_AT, 3 * TURN),
+        (SETPOINT, pair(-2000, 1500)),
+        (KP, pair(800, 500)),
+        (KI, pair(30, -40)),
+        (COMB_GAIN, pair(3000, 1000)),
+        (COMB_COEF01, pair(16000, 8000)),
+        (COMB_COEF23, pair(-4000, 0)),
+        (COMB_CONFIG, (2 << 8) | 90),
+        (FF_GAIN, pair(3000, 5000)),
+        (FF_CONFIG, 20),
+        (POLAR_GAIN, pair(30000, 20000)),
+        (POLAR_CONFIG, pair(120, 100)),
+        (POLAR_AMP_LIMIT, pair(0x2800, 0x5800)),
+        (POLAR_PHASE_LIMIT, 5000),
+        (DRIVE_LIMIT, 3500),
+        (CONTROL, FF_ENABLE),
+
+        # Restart every loop
+        (COMMIT_AT, 5 * TURN),
+        (SETPOINT, pair(2800, -600)),
+        (KP, pair(1200, 100)),
+        (KI, pair(50, 0)),
+        (COMB_GAIN, pair(2500, -500)),
+        (COMB_COEF01, pair(14000, -2000)),
+        (COMB_COEF23, pair(2000, 0)),
+        (COMB_CONFIG, (4 << 8) | 25),
+        (FF_GAIN, pair(7000, 1000)),
+        (FF_CONFIG, 39),
+        (POLAR_GAIN, pair(50000, 60000)),
+        (POLAR_CONFIG, pair(60, 400)),
+        (POLAR_AMP_LIMIT, pair(0x2AAB, 0x6000)),
+        (POLAR_PHASE_LIMIT, 8192),
+        (DRIVE_LIMIT, 3000),
+        (CONTROL, PI_ENABLE | COMB_ENABLE | FF_ENABLE | FF_LEARN | POLAR_ENABLE),
+    ]
+    plant = ClosedLoopPlant(
+        seed=5, delay=delay,
+        klystron=gain_vector(0.85, 25),
+        cavity1=gain_vector(0.45, 20),
+        cavity2=gain_vector(0.40, 30),
+        walk_step=24, walk_bound=1500,
+        quiet=SWEEP_END,
+    )
+    return registers, 7 * TURN + 60, plant
+
+
 CASES = {
     "workload": workload,
     "latency": latency,
     "saturation": saturation,
     "comb_dither": comb_dither,
     "limits": limits,
+    "reconfig": reconfig,
 }
+
+
+def commit_groups(registers):
+    """The first commit's writes, and the writes of each later commit by its boundary."""
+    groups = [(None, [])]
+    for address, data in registers:
+        if address == COMMIT_AT:
+            if data % TURN or data <= (groups[-1][0] or TURN):
+                raise ValueError(f"commit boundary {data} is not a later turn boundary")
+            groups.append((data, []))
+        else:
+            groups[-1][1].append((address, data))
+    return groups
 
 
 def simulate(registers, cycles, stimulus):
     model = Llrf()
-    for address, data in registers:
+    groups = commit_groups(registers)
+    later = {boundary - TURN + 1: writes for boundary, writes in groups[1:]}
+    for address, data in groups[0][1]:
         model.write(address, data)
     model.commit()
     probes = []
     outputs = []
     for n in range(cycles):
+        # Stage a later commit after the previous boundary, so it loads at its own
+        for address, data in later.get(n, []):
+            model.write(address, data)
+        if n in later:
+            model.commit()
         probe = stimulus(n, outputs)
         probes.append(probe)
         outputs.append(model.step(probe))

@@ -24,19 +24,42 @@ CORDIC_WIDTH = 20
 # Timing choices where the data path leaves the edge open. Edge 0 is not a
 # turn boundary, so turn k (samples k*len to k*len+len-1) learns at the
 # positions of parity k mod 2. Sample n reads the comb history (address
-# P(n) + D, with the D that sample n sees in its later stages), the comb
-# average and the tables at its stage-1 edge, writes its error at its stage-2
-# edge, and forms its comb and feedforward terms and memory writes at its
-# stage-6 edge. A sweep runs on the edges [start, start + 512). A read on a
-# sweep edge counts as zero and drops the comb-average and table writes of
-# its sample. On a sweep edge both terms are zero and no write is made.
+# P(n) + D), the comb average and the tables at its stage-1 edge, writes its
+# error at its stage-2 edge, and forms its comb and feedforward terms and
+# memory writes at its stage-6 edge. A sweep runs on the edges
+# [start, start + 512). A read on a sweep edge counts as zero and drops the
+# comb-average and table writes of its sample. On a sweep edge both terms are
+# zero and no write is made.
 PARITY_AT_RESET = 0
 
-# The polar loop takes Dp at the first edge of each period and updates its
-# integrators and correction at the last edge, with the settings in effect
-# there. While enabled it always rotates, so an enabled loop that holds at
-# unity applies rotation(16384, 0) rather than exactly (16384, 0).
-POLAR_DELAY_EDGE = 0
+# Edge, counted from the stage-1 edge n of a sample, at which the data path
+# takes each setting for that sample. The shadows load at a turn boundary b,
+# so a setting taken at edge b + 1 or later is the new one. Comb tap j takes
+# its delay at edge n + COMB_DELAY_EDGE - j, and the learning gain is taken
+# one edge later for an even position than for an odd one.
+SETPOINT_EDGE = 1
+PI_GAIN_EDGE = 2
+PI_ENABLE_EDGE = 4
+COMB_DELAY_EDGE = -6
+COMB_COEF_EDGE = -2
+COMB_WEIGHT_EDGE = 0
+COMB_GAIN_EDGE = 2
+COMB_ENABLE_EDGE = 4
+FF_ENABLE_EDGE = 4
+FF_LEARN_EDGE = 1
+FF_GAIN_EDGE_ODD = 6
+FF_GAIN_EDGE_EVEN = 7
+DRIVE_LIMIT_EDGE = 7
+SHADOW_HISTORY = 64
+
+# The polar loop takes its gains and limits at fixed edges of each period and
+# applies the new correction from the next period edge. While enabled it
+# always rotates, so an enabled loop that holds at unity applies
+# rotation(16384, 0) rather than exactly (16384, 0). The klystron sum adds
+# the sample of stage-1 edge e - 1 at edge e, with the Dp in effect at edge e.
+POLAR_KA_EDGE = 418
+POLAR_KPH_EDGE = 419
+POLAR_SETTINGS_EDGE = 421
 POLAR_UPDATE_EDGE = POLAR_PERIOD - 1
 
 REGISTER_RESET = {
@@ -332,14 +355,33 @@ class Llrf:
         lfsr = LFSR_SEED
         position = 0
         parity = PARITY_AT_RESET
-        polar_delay = 0
         sum_d_i = sum_d_q = sum_k_i = sum_k_q = 0
+        kly_previous = (0, 0)
+        polar_ka = settings.polar_ka
+        polar_kph = settings.polar_kph
+        polar_settings = settings
         edge = 0
+
+        # Keep the shadow set of each recent edge for the settings that a sample takes late or early
+        shadows = [settings] * SHADOW_HISTORY
+        learning_updates = []
+
+        def taken(at_edge):
+            return shadows[at_edge % SHADOW_HISTORY]
 
         while True:
             probe = yield drive
             valid_in, cav1_i, cav1_q, cav2_i, cav2_q, kly_i, kly_q = probe
             length = settings.turn_length
+            shadows[edge % SHADOW_HISTORY] = settings
+
+            # Apply the table updates whose learning gain is taken at this edge
+            while learning_updates and learning_updates[0][0] == edge:
+                _, q, pi_i, pi_q = learning_updates.pop(0)
+                l_i = settings.ff_gain_i
+                l_q = settings.ff_gain_q
+                table_i[q] = saturate(table_i[q] + 2 * (l_i * pi_i - l_q * pi_q), 32)
+                table_q[q] = saturate(table_q[q] + 2 * (l_i * pi_q + l_q * pi_i), 32)
 
             # Advance the position and detect a turn boundary
             boundary = False
@@ -360,16 +402,21 @@ class Llrf:
             sweeping = sweep_start <= edge < sweep_start + SWEEP_CYCLES
 
             phase = edge % POLAR_PERIOD
-            if phase == POLAR_DELAY_EDGE:
-                polar_delay = settings.polar_delay
-                sum_d_i = sum_d_q = sum_k_i = sum_k_q = 0
+            if phase == 0:
+                sum_d_i = sum_d_q = 0
+            if phase == POLAR_KA_EDGE:
+                polar_ka = settings.polar_ka
+            if phase == POLAR_KPH_EDGE:
+                polar_kph = settings.polar_kph
+            if phase == POLAR_SETTINGS_EDGE:
+                polar_settings = settings._replace(polar_ka=polar_ka, polar_kph=polar_kph)
 
             # Stage 9: output register
             n = edge - 8
             drive = (ring_valid[n & 15], s8_d_i, s8_d_q)
 
             # Stage 8: correction sums and drive limiter
-            limit = settings.drive_limit
+            limit = taken(edge - 7 + DRIVE_LIMIT_EDGE).drive_limit
             d_i = sat16((s7_ii - s7_qq) >> 14)
             d_q = sat16((s7_iq + s7_qi) >> 14)
             s8_d_i = clamp(d_i, -limit, limit)
@@ -388,7 +435,7 @@ class Llrf:
             slot = n & 15
             p = ring_position[slot]
             blocked = ring_read_blocked[slot]
-            coefficients = settings.comb_coef
+            coefficients = taken(n + COMB_COEF_EDGE).comb_coef
             fir_i = fir_q = 0
             for j in range(taps):
                 fir_i += coefficients[j] * ring_history_i[(n - j) & 15]
@@ -400,7 +447,7 @@ class Llrf:
             else:
                 y_old_i = average_i[p]
                 y_old_q = average_q[p]
-            shift = 16 - settings.comb_weight
+            shift = 16 - taken(n + COMB_WEIGHT_EDGE).comb_weight
             dither_i = ring_dither[slot]
             dither_q = ((dither_i & 0xFF) << 8) | (dither_i >> 8)
             y_i = sat16(y_old_i + ((((fir_i - y_old_i) << shift) + dither_i) >> 16))
@@ -410,15 +457,15 @@ class Llrf:
                 average_i[p] = y_i
                 average_q[p] = y_q
             comb_i = comb_q = 0
-            if settings.comb_enable and not sweeping:
-                g_i = settings.comb_gain_i
-                g_q = settings.comb_gain_q
+            if taken(n + COMB_ENABLE_EDGE).comb_enable and not sweeping:
+                g_i = taken(n + COMB_GAIN_EDGE).comb_gain_i
+                g_q = taken(n + COMB_GAIN_EDGE).comb_gain_q
                 comb_i = sat16((g_i * y_i - g_q * y_q) >> 13)
                 comb_q = sat16((g_i * y_q + g_q * y_i) >> 13)
 
             # Stage 6: feedforward term
             ff_i = ff_q = 0
-            if settings.ff_enable and not sweeping and not blocked:
+            if taken(n + FF_ENABLE_EDGE).ff_enable and not sweeping and not blocked:
                 ff_i = table_i[p] >> 16
                 ff_q = table_q[p] >> 16
 
@@ -430,21 +477,21 @@ class Llrf:
             pi_i = sat16(s5_p_i + integral_i)
             pi_q = sat16(s5_p_q + integral_q)
 
-            # Stage 6: table update in learning turns
-            if (settings.ff_learn and writable and ring_valid[slot]
+            # Stage 6: table update in learning turns, applied once the gain is taken
+            learn = taken(n + FF_LEARN_EDGE)
+            if (learn.ff_learn and writable and ring_valid[slot]
                     and (p & 1) == ring_parity[slot]):
-                q = (p - settings.ff_delay) % length
-                l_i = settings.ff_gain_i
-                l_q = settings.ff_gain_q
-                table_i[q] = saturate(table_i[q] + 2 * (l_i * pi_i - l_q * pi_q), 32)
-                table_q[q] = saturate(table_q[q] + 2 * (l_i * pi_q + l_q * pi_i), 32)
+                q = (p - learn.ff_delay) % length
+                gain_edge = n + (FF_GAIN_EDGE_ODD if p & 1 else FF_GAIN_EDGE_EVEN)
+                learning_updates.append((gain_edge, q, pi_i, pi_q))
+                learning_updates.sort()
 
             if phase < POLAR_WINDOW:
                 sum_d_i += s6_u_i
                 sum_d_q += s6_u_q
 
             # Stage 5: integrator
-            if settings.pi_enable:
+            if taken(edge - 4 + PI_ENABLE_EDGE).pi_enable:
                 acc_i = saturate(acc_i + s4_inc_i, 24)
                 acc_q = saturate(acc_q + s4_inc_q, 24)
                 s5_p_i = s4_p_i
@@ -460,10 +507,11 @@ class Llrf:
             s4_inc_q = (s3_ki_iq + s3_ki_qi) >> 7
 
             # Stage 3: complex PI products
-            kp_i = settings.kp_i
-            kp_q = settings.kp_q
-            ki_i = settings.ki_i
-            ki_q = settings.ki_q
+            gains = taken(edge - 2 + PI_GAIN_EDGE)
+            kp_i = gains.kp_i
+            kp_q = gains.kp_q
+            ki_i = gains.ki_i
+            ki_q = gains.ki_q
             s3_kp_ii = kp_i * s2_err_i
             s3_kp_qq = kp_q * s2_err_q
             s3_kp_iq = kp_i * s2_err_q
@@ -477,10 +525,11 @@ class Llrf:
             n = edge - 1
             slot = n & 15
             if ring_valid[slot]:
+                setpoint = taken(n + SETPOINT_EDGE)
                 vsum_i = (s1_cav1_i + s1_cav2_i) >> 1
                 vsum_q = (s1_cav1_q + s1_cav2_q) >> 1
-                s2_err_i = sat16(settings.setpoint_i - vsum_i)
-                s2_err_q = sat16(settings.setpoint_q - vsum_q)
+                s2_err_i = sat16(setpoint.setpoint_i - vsum_i)
+                s2_err_q = sat16(setpoint.setpoint_q - vsum_q)
             else:
                 s2_err_i = s2_err_q = 0
             if not sweeping:
@@ -501,18 +550,24 @@ class Llrf:
             if sweeping:
                 ring_history_i[slot] = ring_history_q[slot] = 0
             else:
-                delay = (load or settings).comb_delay
+                delay = taken(edge + COMB_DELAY_EDGE).comb_delay
                 address = (position + delay) % length
                 ring_history_i[slot] = error_hist_i[address]
                 ring_history_q[slot] = error_hist_q[address]
-            if polar_delay <= phase < polar_delay + POLAR_WINDOW:
-                sum_k_i += kly_i
-                sum_k_q += kly_q
+
+            # Sum the klystron over its window, restarting at the window's first edge
+            window = (phase - 1 - settings.polar_delay) % POLAR_PERIOD
+            if window == 0:
+                sum_k_i, sum_k_q = kly_previous
+            elif window < POLAR_WINDOW:
+                sum_k_i += kly_previous[0]
+                sum_k_q += kly_previous[1]
+            kly_previous = (kly_i, kly_q)
             lfsr = lfsr_next(lfsr)
 
             # Close the decimation period
             if phase == POLAR_UPDATE_EDGE:
-                polar.update(settings, (sum_d_i, sum_d_q), (sum_k_i, sum_k_q))
+                polar.update(polar_settings, (sum_d_i, sum_d_q), (sum_k_i, sum_k_q))
 
             # Load the shadows after every stage has used the old set
             if load is not None:

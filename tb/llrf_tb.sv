@@ -39,6 +39,10 @@ module llrf_tb;
   localparam logic [15:0] A_POSITION = 16'h0114;
   localparam logic [15:0] A_CAPTURE = 16'h4000;
 
+  // Configuration list words that are not writes
+  localparam logic [15:0] CFG_END = 16'hFFFF;
+  localparam logic [15:0] CFG_COMMIT_AT = 16'hFFFE;
+
   localparam int ST_ALIGNED = 0;
   localparam int ST_ARMED = 1;
   localparam int ST_FROZEN = 2;
@@ -825,9 +829,9 @@ module llrf_tb;
     vec_mismatches = 0;
     power_up();
 
-    // Apply the configuration list, then commit
+    // Apply the configuration list up to its end or its first later commit, then commit
     writes = 0;
-    while (vec_cfg[writes] !== 48'hFFFF_0000_0000 && writes < 1024) begin
+    while (vec_cfg[writes][47:32] !== CFG_END && vec_cfg[writes][47:32] !== CFG_COMMIT_AT && writes < 1024) begin
       apb_write(vec_cfg[writes][47:32], vec_cfg[writes][31:0]);
       writes++;
     end
@@ -839,6 +843,37 @@ module llrf_tb;
       logic [31:0] value;
       apb_read(A_COMMIT, value);
       check(value[2:0] == 3'b010, $sformatf("COMMIT %h after the boundary", value));
+    end
+
+    // Apply each later commit while the data flow
+    while (vec_cfg[writes][47:32] === CFG_COMMIT_AT && writes < 1024) begin
+      int boundary;
+      int first;
+      logic [31:0] value;
+      boundary = int'(vec_cfg[writes][31:0]);
+      writes++;
+      first = writes;
+      check(boundary % TURN == 0 && cycle < boundary - 200, $sformatf("commit boundary %0d at cycle %0d", boundary, cycle));
+
+      // Stage after the previous boundary, so the request can only load at this one
+      wait_cycle(boundary - TURN + 16);
+      apb_read(A_COMMIT, value);
+      check(value[2:0] == 3'b010, $sformatf("COMMIT %h before staging for boundary %0d", value, boundary));
+      while (vec_cfg[writes][47:32] !== CFG_END && vec_cfg[writes][47:32] !== CFG_COMMIT_AT && writes < 1024) begin
+        apb_write(vec_cfg[writes][47:32], vec_cfg[writes][31:0]);
+        writes++;
+      end
+      apb_write(A_COMMIT, 32'h1);
+
+      // Leave the request time to cross before the boundary edge
+      check(cycle < boundary - 64, $sformatf("commit for boundary %0d written at cycle %0d", boundary, cycle));
+      $display("case %s: %0d writes, commit at cycle %0d for boundary %0d", name, writes - first, cycle, boundary);
+      wait_cycle(boundary - 24);
+      apb_read(A_COMMIT, value);
+      check(value[2:0] == 3'b001, $sformatf("COMMIT %h before boundary %0d", value, boundary));
+      wait_cycle(boundary + 32);
+      apb_read(A_COMMIT, value);
+      check(value[2:0] == 3'b010, $sformatf("COMMIT %h after boundary %0d", value, boundary));
     end
 
     // Compare to the end
@@ -868,6 +903,11 @@ module llrf_tb;
     check(latency_min == latency_max, $sformatf("latency varies from %0d to %0d", latency_min, latency_max));
     $display("FIGURE drive_per_kcycle %0d", (valid_count * 1000 + (vec_n - first) / 2) / (vec_n - first));
     $display("FIGURE latency_cycles %0d", latency_max);
+
+    // Reset and run the case whose later commits change every setting while the loop runs
+    // Step off the clock edge so that the drive monitor never samples the reset in the same time step.
+    #0.5;
+    run_case("reconfig");
   endtask
 
   task automatic run_latency();
