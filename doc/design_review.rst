@@ -135,7 +135,8 @@ Verona-LLRF interface. R12 to R16 came from a second pass over the refined desig
        the resets inactive, and a scanned reset synchronizer can reset its domain during test.
      - Allow ``test_mode`` to change with all clocks stopped low, capture in ``func`` one clock at a
        time, and bypass the reset synchronizers in ``test_mode``.
-     - ``scripts/scan_shift_sim.sh`` through every chain, ``scripts/reset_xcheck.sh``
+     - ``test=scan_mode`` (the design runs from ``scan_clk`` with the reset bypass),
+       ``scripts/scan_shift_sim.sh`` through every chain, ``scripts/reset_xcheck.sh``
    * - R16
      - Medium
      - An alignment that changes the count leaves every stored comb and feedforward entry at its old
@@ -144,7 +145,12 @@ Verona-LLRF interface. R12 to R16 came from a second pass over the refined desig
      - ``test=align``: learn a table, arm with a marker at count 200, the feedforward term is zero
        through the sweep and the table restarts from zero
 
-Note that none of the tests and runs in the last column has been run yet. ``test=workload`` and
-``test=saturation`` cover no finding of their own and check the data path bit for bit against the model,
-and ``test=capture`` covers the freeze and readback that R1 and R14 rely on. ``scripts/check_schedule.py``
-checks the skew schedule against the routed arrivals.
+Every bench run in the last column passes on the frozen RTL under ``signoff``, and
+``model/test_model.py`` passes. ``scripts/scan_shift_sim.sh`` and ``scripts/reset_xcheck.sh`` pass on
+the placed netlist of run r03, and ``scripts/check_schedule.tcl`` passes on the clock tree of run r04,
+with parasitics estimated from placement. The routed checks named for R6 and R11 (the power grid and
+drop, and timing in mode ``shift``) have not passed a whole sign-off run yet. For R15 the capture
+procedure itself (one functional clock pulse between shifts) is specified but not simulated, because
+the project has no pattern generator. ``test=workload`` and ``test=saturation`` cover no finding of
+their own and check the data path bit for bit against the model, and ``test=capture`` covers the freeze
+and readback that R1 and R14 rely on.

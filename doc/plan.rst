@@ -987,7 +987,7 @@ Around every recursion the offset is earned on the read and paid on the write, s
 The integrator register carries no offset. A register group joins the schedule only when a placed path
 cannot be fixed in the RTL, and then with the path that it relieves and the path that pays. Each offset
 is at most 1.0 ns and must lie within 150 ps of plan at the routed arrivals, which
-``scripts/check_schedule.py`` checks. The rest of the ``clk_dsp`` tree is held to a skew of at most
+``scripts/check_schedule.tcl`` checks. The rest of the ``clk_dsp`` tree is held to a skew of at most
 0.6 ns and an insertion delay of at most 2.7 ns. Placed timing at the slow corner, with scan flops,
 clock gates, OCV and uncertainty in, must come within 5% of the period (-0.42 ns) before routing starts.
 Long paths are fixed in the RTL.
