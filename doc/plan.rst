@@ -1048,40 +1048,40 @@ run table.
      - Run
    * - Standard cells after synthesis
      - 31,000
-     - 50,310 at four taps, 54,629 at three taps with split multipliers
-     - r01, r03
+     - 50,310 at four taps, 56,085 at three taps at freeze
+     - r01, r04
    * - ``COMB_TAPS`` after trial synthesis
      - 4
      - 3
      - r01
    * - Standard-cell area
      - 0.55 mm\ :sup:`2`
-     - 0.719 mm\ :sup:`2`
-     - r03
-   * - Core size
-     - 1,973 x 1,315 um
-     - 2,094 x 1,380 um
-     - r03
+     - 0.765 mm\ :sup:`2` at freeze
+     - r04
+   * - Die size
+     - 2,008 x 1,350 um (core and 17.5 um margins)
+     - 2,152.6 x 1,432.6 um
+     - r04
    * - Utilization at the floorplan
      - 56%
      - 56.0%
      - r03
    * - Placed worst setup slack, slow corner
      - above -0.42 ns
-     - -0.298 ns
-     - r03
+     - -0.108 ns legalized, +0.061 ns repaired
+     - r04
    * - Hold-buffer share of standard-cell area
      - below 8%
-     - not measured yet
-     -
+     - 0.58%
+     - r05
    * - ``clk_dsp`` insertion delay, skew
      - 2.7 ns, 0.6 ns at most
-     - not measured yet
-     -
+     - 2.318 ns, 0.205 ns (routed)
+     - r05
    * - Routed offsets S1, S2
      - -0.8 ns
-     - not measured yet
-     -
+     - -0.797 to -0.894 ns
+     - r05
    * - Static drop, VDD and VSS
      - below 3%
      - not measured yet

@@ -56,6 +56,15 @@ that gives the figure.
      - --
      - --
      - 765,124
+   * - r05
+     - 07870c5, flow 6bbd2e8
+     - GDS and sign-off
+     - -0.013
+     - -0.013
+     - +0.033 (fast)
+     - 0
+     - 0 router markers
+     - 957,722 (final, fill excluded)
 
 Records of the runs that decided something:
 
@@ -63,3 +72,4 @@ Records of the runs that decided something:
 * `r02 trial placement <r02_trial_placement.rst>`_: multiplier stages too long after placement.
 * `r03 placement with split multipliers <r03_placement.rst>`_: placed timing within the pre-route limit.
 * `r04 RTL freeze, placement and the clock tree <r04_freeze.rst>`_: area at freeze and the skew schedule.
+* `r05 first full pass and sign-off <r05_first_full_pass.rst>`_: routing, GDS and every sign-off group.
