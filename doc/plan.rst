@@ -1084,5 +1084,5 @@ run table.
      - r05
    * - Static drop, VDD and VSS
      - below 3%
-     - not measured yet
-     -
+     - 0.317% worst
+     - r05

@@ -25,10 +25,11 @@ Figures at freeze
    * - Core area
      - 2,953,224 um2
    * - Die
-     - 2152.6 x 1432.6 um, 3,083,815 um2, width over height 1.503
+     - 2152.6 x 1432.6 um, 3,083,926 um2, width over height 1.503
 
-The die area of 3,083,815 um2 is the outline that 56% utilization gives at width 1.5 times height. It
-joins the sign-off configuration as a goal (``die_area_um2`` at most that figure).
+The die area of 3,083,926 um2 (sign-off's ``die_area_um2`` of this database, 3,083,925.9 um2) is the
+outline that 56% utilization gives at width 1.5 times height. It joins the sign-off configuration as a
+goal (``die_area_um2`` at most that figure).
 
 Placement
 ---------

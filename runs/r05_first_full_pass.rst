@@ -52,8 +52,12 @@ Sign-off
        93.2 fF against 64 fF, all on the wires between the macros' pin edges and their first cells
    * - placement, macros, grid, antenna, routing, power
      - PASS
-     - router checker 0 markers; every macro supply pin on the grid
-   * - ir, drc, lvs, mutants
+     - router checker 0 markers; every macro supply pin on the grid; utilization 63.0% after the tree,
+       repair and fill-free cells; 120.45 mW on the workload (macros 51.86 mW, clock 29.99 mW)
+   * - ir
+     - PASS
+     - worst static drop 0.317% (3.8 mV) with the TopMetal2 straps fed at both ends
+   * - drc, lvs
      - see below
      -
    * - record

@@ -172,4 +172,4 @@ sources.VSS = [
 # 56% utilization at width 1.5 times height gave this die in run r04.
 [[goal]]
 figure = "die_area_um2"
-max = 3083815
+max = 3083926

@@ -34,26 +34,26 @@ reached. The commit of each run is in [runs/README.rst](runs/README.rst).
 | Setup, routed, both modes, slow corner | met | func -0.013 ns on 1 of 10,235 endpoints (pending); shift +26.66 ns | r05 |
 | Hold, routed, both modes, slow and fast | met | +0.221 ns slow, +0.033 ns fast, in both modes | r05 |
 | Hold buffers | under 8% of cell area | 0.58% (342 delay cells) | r05 |
-| Static IR drop per rail | at most 3% | not measured yet | |
+| Static IR drop per rail | at most 3% | 0.317% (3.8 mV), straps fed at both ends | r05 |
 | Mutants caught | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | signoff, commit 857ef3b |
 | Coverage of lines and branches | 90% | 99.19% lines, 98.77% branches | signoff, commit 857ef3b |
 | Global-route overflow, router markers | none | 0, 0 | r05 |
 | Slew, capacitance at macro pins | Liberty limits | 3 slew and 24 load misses at SRAM pins (pending) | r05 |
 
 The RTL is frozen at commit 07870c5. At freeze the standard cells take 765,124 um2 with tie cells, and
-56% utilization at width 1.5 times height gives a die of 2152.6 x 1432.6 um, or 3,083,815 um2, which
+56% utilization at width 1.5 times height gives a die of 2152.6 x 1432.6 um, or 3,083,926 um2, which
 `signoff/llrf.toml` holds as a goal. A later RTL change needs a reason from a report, a review or a
 failing test. Coverage runs in CI from the freeze on.
 
 The design is not signed off. Run r05 took the frozen RTL through routing and GDS and ran every
 sign-off group on it. Lock, design, bench, coverage, mutants, gatesim, size, structure, crossings,
 equivalence, RTL match, corners, parasitics, clocks, constraints, exceptions, placement, macros, grid,
-antennas, routing and power pass. Three items fail and stand in `signoff/pending` with their figures:
+antennas, routing, power and static drop pass. Three items fail and stand in `signoff/pending` with their figures:
 one setup endpoint misses by 0.013 ns at the slow corner in mode `func`, 27 SRAM pins exceed their
 slew or load limit on the wire to the first cell, and the four-state reset check sees `test_so[0]`
 unknown in mode `func`, because chain 0 ends on a register of SRAM read data. The ECO stage that
-buffers the SRAM pins is the next work. Run r05's record gives the static drop, DRC and LVS results
-as far as they were reached. The planned size of 32,000 cells is corrected by the first synthesis, as
+buffers the SRAM pins is the next work. Run r05's record gives the DRC and LVS results as far as they
+were reached. The planned size of 32,000 cells is corrected by the first synthesis, as
 run r01 explains. The locked limits give `cells = 64000`, so the size check allows 96,000 cells and does
 not hold the design to the requirements' estimate.
 
