@@ -89,6 +89,21 @@ eco: final
 	$(call stage,eco,final,ECO,flow/eco.tcl,$(RESULTS)/7_eco.odb,\
 	  ECO_INPUT=$(RESULTS)/6_final.odb ECO_OUTPUT=$(RESULTS)/7_eco.odb $(OPENROAD) flow/eco.tcl)
 
+# Stream the changed layout
+# The DEF is written beside 6_final.def, because the flow's layer file finds
+# its LEFs relative to the DEF's folder.
+ECO_GDS_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+  $(foreach m,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(m).gds)
+
+.PHONY: eco-gds
+eco-gds: eco
+	@printf '%s\n' 'read_db $(RESULTS)/7_eco.odb' 'write_def $(RESULTS)/7_eco.def' > $(WORK)/eco_def.tcl
+	$(OPENROAD) $(WORK)/eco_def.tcl
+	klayout -zz -rd design_name=llrf -rd in_def=$(RESULTS)/7_eco.def -rd in_files="$(ECO_GDS_FILES)" \
+	  -rd seal_file="" -rd out_file=$(RESULTS)/7_eco.gds \
+	  -rd tech_file=$(WORK)/objects/ihp-sg13g2/llrf/base/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py
+
 # Floorplan and scan check on the placed database
 check-floorplan:
 	CHECK_DB=$(RESULTS)/3_place.odb CHECK_FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb \

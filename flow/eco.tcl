@@ -1,9 +1,237 @@
 # Verona-LLRF engineering changes on the routed database
-read_db $::env(ECO_INPUT)
-puts "eco: [llength [[ord::get_db_block] getInsts]] instances read from $::env(ECO_INPUT)"
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set sram_macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+set input_stem [file rootname $::env(ECO_INPUT)]
 
-# Changes
-# None are open; the routed database passes through unchanged.
+# Read the slow and fast views
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach macro $sram_macros {
+  read_liberty -corner slow $sram_lib/${macro}_slow_1p08V_125C.lib
+  read_liberty -corner fast $sram_lib/${macro}_fast_1p32V_m55C.lib
+}
+
+# Read the routed database and its parasitics
+# Sign-off's own constraints and extraction can be named with ECO_SDC,
+# ECO_SPEF_SLOW and ECO_SPEF_FAST; the flow's files beside the database
+# serve otherwise.
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+puts "eco: [llength [$block getInsts]] instances read from $::env(ECO_INPUT)"
+set sdc_file [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : "$input_stem.sdc"}]
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform/setRC.tcl
+foreach corner {slow fast} {
+  set variable ECO_SPEF_[string toupper $corner]
+  set spef_file [expr {[info exists ::env($variable)] ? $::env($variable) : "$input_stem.spef"}]
+  read_spef -corner $corner $spef_file
+  puts "eco: $spef_file read for the $corner corner"
+}
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
+puts [format "eco: worst setup %.4f ns, worst hold %.4f ns before the changes" [expr {$setup_before * 1e9}] [expr {$hold_before * 1e9}]]
+
+# Record every cell's master
+# New and resized cells are found against this record later.
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Free the fill and start incremental routing
+# The layers and capacities are those of the flow's global routing.
+set_routing_layers -signal Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+remove_fillers
+global_route -start_incremental
+
+# Repair setup by resizing on the violating paths
+# Only sizing is allowed, so no cell is added to the critical paths.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
+repair_timing -setup -setup_margin $setup_margin -sequence sizeup -skip_last_gasp -max_passes 20
+
+# Find the SRAM pins near their limits
+# The flow's extraction reads about 12% below sign-off's at the slow
+# corner, so pins are taken from 85% of their Liberty limit.
+set limit_share [expr {[info exists ::env(ECO_LIMIT_SHARE)] ? $::env(ECO_LIMIT_SHARE) : 0.85}]
+
+proc pin_check {net pin_name check} {
+  sta::redirect_string_begin
+  report_check_types $check -net $net -scenes slow -digits 5
+  set report [sta::redirect_string_end]
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+)} $line -> name limit value]
+        && $name eq $pin_name} {
+      return [list $limit $value]
+    }
+  }
+  return {}
+}
+
+set loaded_outputs {}
+set slow_inputs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_macros} continue
+  foreach iterm [$inst getITerms] {
+    set db_net [$iterm getNet]
+    if {$db_net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    set net [get_nets [$db_net getName]]
+    if {[$iterm isOutputSignal]} {
+      set check [pin_check $net $pin_name -max_capacitance]
+    } else {
+      set check [pin_check $net $pin_name -max_slew]
+    }
+    if {$check eq {}} continue
+    lassign $check limit value
+    if {$value <= $limit_share * $limit} continue
+    puts [format "eco: %s at %.4f of %.4f" $pin_name $value $limit]
+    if {[$iterm isOutputSignal]} {
+      lappend loaded_outputs $iterm
+    } else {
+      lappend slow_inputs $iterm
+    }
+  }
+}
+puts "eco: [llength $loaded_outputs] SRAM outputs and [llength $slow_inputs] SRAM inputs to repair"
+
+# Buffer each loaded SRAM output at its pin
+set buffer_cell sg13g2_buf_4
+set count 0
+foreach iterm $loaded_outputs {
+  set box [$iterm getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  insert_buffer -net [[$iterm getNet] getName] -buffer_cell $buffer_cell -location [list $x $y] \
+    -buffer_name eco_sram_out_$count -net_name eco_sram_out_net_$count
+  incr count
+}
+
+# Strengthen the driver of each slow SRAM input
+# A stronger cell of the same function is taken where the library has one;
+# other drivers get a buffer at the SRAM pin.
+set count 0
+foreach iterm $slow_inputs {
+  set db_net [$iterm getNet]
+  set driver [$db_net getFirstOutput]
+  set stronger {}
+  if {$driver ne "NULL"} {
+    set master_name [[[$driver getInst] getMaster] getName]
+    if {[regexp {^(.*)_([0-9]+)$} $master_name -> family drive]} {
+      foreach size {2 4 8 16} {
+        if {$size > $drive && $size <= 4 * $drive && [get_lib_cells -quiet ${family}_$size] ne ""} {
+          set stronger ${family}_$size
+        }
+      }
+    }
+  }
+  if {$stronger ne ""} {
+    replace_cell [get_cells [[$driver getInst] getName]] $stronger
+    puts "eco: [[$driver getInst] getName] resized from $master_name to $stronger"
+  } else {
+    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set box [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -net [$db_net getName] -load_pins [get_pins $pin_name] -buffer_cell $buffer_cell \
+      -location [list $x $y] -buffer_name eco_sram_in_$count -net_name eco_sram_in_net_$count
+    incr count
+  }
+}
+
+# Collect new and resized cells
+set changed {}
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    lappend changed $inst
+    incr added
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+puts "eco: [llength $changed] cells changed, $added of them new"
+
+# Legalize only the changed cells
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {300 100}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Drop the wires of every net on a changed cell
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set db_net [$iterm getNet]
+    if {$db_net ne "NULL" && ![$db_net isSpecial]} {
+      dict set touched [$db_net getName] $db_net
+    }
+  }
+}
+dict for {name db_net} $touched {
+  set wire [$db_net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: wires of [dict size $touched] nets dropped"
+
+# Route the changes
+set start [clock seconds]
+global_route -end_incremental
+detailed_route -verbose 0
+puts "eco: routed in [expr {[clock seconds] - $start}] s"
+
+# Repair antennas on the rerouted nets
+# A rerouted net into an SRAM input broke the antenna ratio in a trial, so
+# diodes are added and routed as in the flow's own detailed routing.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route -verbose 0
+  incr rounds
+}
+
+# Refill and reconnect the supplies
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+global_connect
+
+# Check timing on extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef_file [file rootname $::env(ECO_OUTPUT)].spef
+write_spef $spef_file
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef_file
+}
+report_check_types -max_delay -scenes slow -format slack_only -digits 4
+report_check_types -min_delay -scenes fast -format slack_only -digits 4
+report_check_types -max_capacitance -max_slew -violators -scenes slow -digits 4
+set setup_after [sta::worst_slack_cmd max]
+set hold_after [sta::worst_slack_cmd min]
+puts [format "eco: worst setup %.4f ns, worst hold %.4f ns after the changes" [expr {$setup_after * 1e9}] [expr {$hold_after * 1e9}]]
+
+# Stop on a new miss
+if {$setup_after < 0 && $setup_after < $setup_before} {
+  error "eco: setup is worse than before the changes"
+}
+if {$hold_after < 0 && $hold_after < $hold_before} {
+  error "eco: hold is worse than before the changes"
+}
 
 write_db $::env(ECO_OUTPUT)
 puts "eco: written to $::env(ECO_OUTPUT)"

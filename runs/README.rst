@@ -65,6 +65,15 @@ that gives the figure.
      - 0
      - 0 router markers
      - 957,722 (final, fill excluded)
+   * - r06
+     - r05 database, ECO trial
+     - ECO, not streamed
+     - +0.143
+     - 0.000
+     - +0.027 (fast)
+     - --
+     - 2 antenna nets
+     - r05 plus 43 buffers
 
 Records of the runs that decided something:
 
@@ -73,3 +82,4 @@ Records of the runs that decided something:
 * `r03 placement with split multipliers <r03_placement.rst>`_: placed timing within the pre-route limit.
 * `r04 RTL freeze, placement and the clock tree <r04_freeze.rst>`_: area at freeze and the skew schedule.
 * `r05 first full pass and sign-off <r05_first_full_pass.rst>`_: routing, GDS and every sign-off group.
+* `r06 ECO trial <r06_eco_trial.rst>`_: buffers at the SRAM pins and one resize clear the timing misses of r05.

@@ -57,9 +57,13 @@ Sign-off
    * - ir
      - PASS
      - worst static drop 0.317% (3.8 mV) with the TopMetal2 straps fed at both ends
-   * - drc, lvs
-     - see below
-     -
+   * - lvs
+     - PASS
+     - 11 of 11 items; the two kit SRAMs are black boxes whose pins are compared
+   * - drc
+     - not reached
+     - the kit's deck with the extra rules, partly in tiles, had run for 60 minutes without a verdict
+       when this record was written; DRC is still to be run in full
    * - record
      - open
      - no ``runs/signoff.csv`` yet
