@@ -51,8 +51,8 @@ equivalence, RTL match, corners, parasitics, clocks, constraints, exceptions, pl
 antennas, routing, power and static drop pass. Three items fail and stand in `signoff/pending` with their figures:
 one setup endpoint misses by 0.013 ns at the slow corner in mode `func`, 27 SRAM pins exceed their
 slew or load limit on the wire to the first cell, and the four-state reset check sees `test_so[0]`
-unknown in mode `func`, because chain 0 ends on a register of SRAM read data. LVS passes. DRC did not reach a verdict in the
-session's time and is still to be run in full. An ECO trial on the routed database (run r06) cleared the
+unknown in mode `func`, because chain 0 ends on a register of SRAM read data. LVS passes. DRC had not reached a verdict when
+these figures were taken and is still to be run in full. An ECO trial on the routed database (run r06) cleared the
 setup, slew and load misses with 43 buffers at the SRAM pins and one resize, but left two antenna nets
 and has not been streamed to GDS, so sign-off still names run r05's database. The planned size of 32,000 cells is corrected by the first synthesis, as
 run r01 explains. The locked limits give `cells = 64000`, so the size check allows 96,000 cells and does
