@@ -10,7 +10,7 @@ import llrf_model
 from gen_cases import (
     COMB_CONFIG, COMB_COEF01, COMB_ENABLE, COMB_GAIN, CONTROL, FF_CONFIG, FF_ENABLE,
     FF_GAIN, FF_LEARN, IDLE, KP, PI_ENABLE, POLAR_CONFIG, POLAR_ENABLE, POLAR_GAIN,
-    QUIET_CYCLES, SETPOINT, TURN, apply_gain, gain_vector, pair, simulate,
+    QUIET_CYCLES, SETPOINT, TURN, TURN_LENGTH, apply_gain, gain_vector, pair, simulate,
 )
 
 CORDIC_GAIN = math.prod(math.sqrt(1 + 2.0 ** (-2 * i)) for i in range(16))
@@ -248,6 +248,26 @@ def test_r7_latency():
     return f"latency {latency} cycles, drive_valid follows probe_valid"
 
 
+def test_r16_turn_length_sweep():
+    """A change of turn length clears the comb and feedforward memories."""
+    model = llrf_model.Llrf()
+    for _ in range(2 * TURN):
+        model.step(IDLE)
+    memories = (model.error_hist_i, model.error_hist_q, model.average_i, model.average_q,
+                model.table_i, model.table_q)
+    # Stand in for a learned state: every word of every memory nonzero
+    for number, memory in enumerate(memories):
+        memory[:] = [number * 1000 + word + 1 for word in range(llrf_model.MEMORY_WORDS)]
+    model.write(TURN_LENGTH, 400)
+    model.commit()
+    # The new length loads at the next boundary, then the sweep runs
+    for _ in range(TURN + llrf_model.SWEEP_CYCLES + 16):
+        model.step(IDLE)
+    left = [sum(1 for word in memory if word) for memory in memories]
+    check(not any(left), f"words left nonzero after the sweep, per memory: {left}")
+    return "every word of the six memories reads zero after the sweep of a turn-length change"
+
+
 TESTS = [
     ("CORDIC accuracy", test_cordic_accuracy),
     ("CORDIC full scale", test_cordic_full_scale),
@@ -256,6 +276,7 @@ TESTS = [
     ("R8 dithered average", test_r8_dither),
     ("R12 learning delay", test_r12_learning),
     ("R7 latency", test_r7_latency),
+    ("R16 turn-length sweep", test_r16_turn_length_sweep),
 ]
 
 
