@@ -9,6 +9,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/
   WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 export TMPDIR ?= /tmp
+SHELL := /bin/bash
 
 # Files that each stage reads
 SYNTH_FILES := constraints/llrf_flow.sdc $(sort $(wildcard rtl/*.sv))
@@ -85,24 +86,35 @@ gds: final
 	  $(ORFS) do-gds)
 
 # Engineering changes on the routed database
+# The ECO judges the final database on sign-off's own constraints and
+# extraction, so sign-off's parasitics group runs on it first.
+ECO_PARASITICS := $(WORK)/eco-parasitics
+ECO_FILES := flow/eco.tcl constraints/llrf_func.sdc
+
 eco: final
-	$(call stage,eco,final,ECO,flow/eco.tcl,$(RESULTS)/7_eco.odb,\
-	  ECO_INPUT=$(RESULTS)/6_final.odb ECO_OUTPUT=$(RESULTS)/7_eco.odb $(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,final,ECO,$(ECO_FILES),$(RESULTS)/7_eco.odb,\
+	  signoff run -j $(NUM_CORES) signoff/llrf.toml --only parasitics -D stage=6_final --out $(ECO_PARASITICS) && \
+	  ECO_INPUT=$(RESULTS)/6_final.odb ECO_OUTPUT=$(RESULTS)/7_eco.odb ECO_SDC=constraints/llrf_func.sdc \
+	  ECO_SPEF_SLOW=$$(ls $(ECO_PARASITICS)/parasitics/slow*.spef) ECO_SPEF_FAST=$$(ls $(ECO_PARASITICS)/parasitics/fast*.spef) \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(WORK)/eco.log; test $${PIPESTATUS[0]} -eq 0)
 
 # Stream the changed layout
 # The DEF is written beside 6_final.def, because the flow's layer file finds
-# its LEFs relative to the DEF's folder.
+# its LEFs relative to the DEF's folder. The cells' and macros' layouts are
+# those that the flow's own GDS step merges.
 ECO_GDS_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
   $(foreach m,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(m).gds)
 
 .PHONY: eco-gds
-eco-gds: eco
-	@printf '%s\n' 'read_db $(RESULTS)/7_eco.odb' 'write_def $(RESULTS)/7_eco.def' > $(WORK)/eco_def.tcl
-	$(OPENROAD) $(WORK)/eco_def.tcl
-	klayout -zz -rd design_name=llrf -rd in_def=$(RESULTS)/7_eco.def -rd in_files="$(ECO_GDS_FILES)" \
-	  -rd seal_file="" -rd out_file=$(RESULTS)/7_eco.gds \
-	  -rd tech_file=$(WORK)/objects/ihp-sg13g2/llrf/base/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py
+eco-gds: eco gds
+	$(call stage,eco-gds,eco,ECO,,$(RESULTS)/7_eco.gds,\
+	  printf '%s\n' 'read_db $(RESULTS)/7_eco.odb' 'write_def $(RESULTS)/7_eco.def' > $(WORK)/eco_def.tcl && \
+	  $(OPENROAD) $(WORK)/eco_def.tcl && \
+	  klayout -zz -rd design_name=llrf -rd in_def=$(RESULTS)/7_eco.def -rd in_files="$(ECO_GDS_FILES)" \
+	    -rd seal_file="" -rd out_file=$(RESULTS)/7_eco.gds \
+	    -rd tech_file=$(WORK)/objects/ihp-sg13g2/llrf/base/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(WORK)/eco_gds.log; test $${PIPESTATUS[0]} -eq 0 && \
+	  ! grep -q "^\[ERROR\]" $(WORK)/eco_gds.log)
 
 # Floorplan and scan check on the placed database
 check-floorplan:
@@ -172,8 +184,9 @@ picture:
 # Skew schedule check
 # The routed database and its parasitics are used once they exist, else the
 # database after the clock tree with parasitics estimated from placement.
-SCHEDULE_DB ?= $(if $(wildcard $(RESULTS)/6_final.spef),$(RESULTS)/6_final.odb,$(RESULTS)/4_cts.odb)
-SCHEDULE_SPEF ?= $(if $(wildcard $(RESULTS)/6_final.spef),$(RESULTS)/6_final.spef)
+SCHEDULE_STAGE = $(firstword $(foreach stage,7_eco 6_final,$(if $(wildcard $(RESULTS)/$(stage).spef),$(stage))))
+SCHEDULE_DB ?= $(if $(SCHEDULE_STAGE),$(RESULTS)/$(SCHEDULE_STAGE).odb,$(RESULTS)/4_cts.odb)
+SCHEDULE_SPEF ?= $(if $(SCHEDULE_STAGE),$(RESULTS)/$(SCHEDULE_STAGE).spef)
 SCHEDULE_ENV = SCHEDULE_DB=$(SCHEDULE_DB) SCHEDULE_SPEF=$(SCHEDULE_SPEF) \
   SCHEDULE_SDC=constraints/llrf_flow.sdc SCHEDULE_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
   SCHEDULE_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -197,9 +210,9 @@ check-schedule-fault:
 	done
 
 # Sign-off
-# The own checks judge the final database; name another with SIGNOFF_DB,
-# e.g. make scan-sim SIGNOFF_DB=$(RESULTS)/3_place.odb.
-SIGNOFF_DB ?= $(RESULTS)/6_final.odb
+# The own checks judge the database after the ECO; name another with
+# SIGNOFF_DB, e.g. make scan-sim SIGNOFF_DB=$(RESULTS)/3_place.odb.
+SIGNOFF_DB ?= $(RESULTS)/7_eco.odb
 FAULTS := build/signoff-faults
 
 .PHONY: scan-sim scan-sim-fault reset-xcheck reset-xcheck-fault hold-buffers checks
@@ -265,7 +278,7 @@ checks:
 # Sign-off of the whole run
 # The own checks run even when the signoff command fails, so that one run
 # lists every miss.
-signoff: gds eco
+signoff: eco-gds
 	@status=0; \
 	signoff run -j $(NUM_CORES) signoff/llrf.toml || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \

@@ -161,7 +161,8 @@ every output comes from a register. Outputs are 0 in reset.
 
 The periods of the four clocks are given in the Verona-LLRF design and plan, section Clocks. Probe samples
 are signed Q1.15. ``apb_pprot`` is accepted and ignored. ``test_so`` is driven by the scan
-chains that the flow inserts. The ``probe_*`` and ``drive_*`` budgets apply in mode ``func``, and the
+chains that the flow inserts, each through an AND gate with ``test_mode``, so it is 0 whenever
+``test_mode`` is 0, as in the RTL, and shows the last flop of its chain in ``test_mode``. The ``probe_*`` and ``drive_*`` budgets apply in mode ``func``, and the
 ``test_*`` budgets in mode ``shift``.
 
 Probe and drive

@@ -658,7 +658,10 @@ Modes and scan
 
 Scan is full scan with eight chains (``test_si[7:0]`` to ``test_so[7:0]``). Each chain stays within one
 clock tree, is stitched by placement after global placement, and never ends on the first stage of a
-synchronizer. In ``test_mode`` the reset synchronizers are bypassed, so the reset ports act directly,
+synchronizer. Each chain's last flop reaches its ``test_so`` port through an AND gate with ``test_mode``,
+so the scan outputs stay at 0 outside test mode, where the last flop may hold data that is unknown after
+reset (SRAM read data, say), and the tester reads the first captured bit once ``test_mode`` has risen.
+In ``test_mode`` the reset synchronizers are bypassed, so the reset ports act directly,
 and the foreign reset copies are forced to 0.
 
 ``test_mode`` may change only while all three resets are asserted, or while all three functional clocks

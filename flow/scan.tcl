@@ -164,15 +164,26 @@ foreach domain {dsp evt apb} {
       drive_from $block [[lindex $order $index-1] findITerm Q] [[lindex $order $index] findITerm SCD]
     }
 
-    # Last flop to the scan output, in place of the tie cell
+    # Last flop to the scan output through a gate, in place of the tie cell
+    # The gate holds the output at 0 outside test mode, as the tie cell did,
+    # so that the pad does not follow functional data and the output is
+    # known after reset whatever the last flop holds (SRAM read data, say).
     set scan_out [$block findBTerm "test_so\[$chain\]"]
     set old [$scan_out getNet]
     $scan_out disconnect
     set tail [[lindex $order end] findITerm Q]
     if {[$tail getNet] eq "NULL"} {
-      $tail connect [odb::dbNet_create $block "test_so_$chain"]
+      $tail connect [odb::dbNet_create $block "scan_tail_$chain"]
     }
-    $scan_out connect [$tail getNet]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_gate_$chain"]
+    lassign [[lindex $order end] getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect [$tail getNet]
+    [$gate findITerm B] connect [[$block findBTerm test_mode] getNet]
+    set gated [odb::dbNet_create $block "test_so_$chain"]
+    [$gate findITerm X] connect $gated
+    $scan_out connect $gated
     if {$old ne "NULL" && ![llength [$old getBTerms]]} {
       set loads 0
       foreach iterm [$old getITerms] {

@@ -8,12 +8,14 @@ patience = 4
 # the crossing and structure checks on the placed database.
 [vars]
 results = "build/flow/results/ihp-sg13g2/llrf/base"
-stage = "6_final"
+stage = "7_eco"
 
+# The signed-off layout is the routed database after the ECO stage
+# (make eco, eco-gds); -D stage=6_final judges the flow's own result.
 [files]
 synth = "$results/1_2_yosys.v"
 odb = "$results/$stage.odb"
-gds = "$results/6_final.gds"
+gds = "$results/$stage.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -34,7 +34,9 @@ proc next_element {net chain} {
       set pin [[$iterm getMTerm] getName]
       if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
         lappend found [list flop $inst $invert]
-      } elseif {[regexp {^sg13g2_(buf|inv|dlygate|dlyb)} $master -> kind]} {
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate|dlyb|and2)} $master -> kind]
+                && ($kind ne "and2" || $pin eq "A")} {
+        # The scan output gate passes its A input while test_mode is 1.
         set flip [expr {$kind eq "inv" ? !$invert : $invert}]
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
