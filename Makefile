@@ -101,7 +101,9 @@ eco: final
 # Stream the changed layout
 # The DEF is written beside 6_final.def, because the flow's layer file finds
 # its LEFs relative to the DEF's folder. The cells' and macros' layouts are
-# those that the flow's own GDS step merges.
+# those that the flow's own GDS step merges, and the macros' sub-cells that
+# the platform lets stay empty are let so here too.
+ECO_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 ECO_GDS_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
   $(foreach m,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(m).gds)
 
@@ -110,7 +112,7 @@ eco-gds: eco gds
 	$(call stage,eco-gds,eco,ECO,,$(RESULTS)/7_eco.gds,\
 	  printf '%s\n' 'read_db $(RESULTS)/7_eco.odb' 'write_def $(RESULTS)/7_eco.def' > $(WORK)/eco_def.tcl && \
 	  $(OPENROAD) $(WORK)/eco_def.tcl && \
-	  klayout -zz -rd design_name=llrf -rd in_def=$(RESULTS)/7_eco.def -rd in_files="$(ECO_GDS_FILES)" \
+	  GDS_ALLOW_EMPTY='$(ECO_GDS_EMPTY)' klayout -zz -rd design_name=llrf -rd in_def=$(RESULTS)/7_eco.def -rd in_files="$(ECO_GDS_FILES)" \
 	    -rd seal_file="" -rd out_file=$(RESULTS)/7_eco.gds \
 	    -rd tech_file=$(WORK)/objects/ihp-sg13g2/llrf/base/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(WORK)/eco_gds.log; test $${PIPESTATUS[0]} -eq 0 && \
@@ -177,9 +179,15 @@ placed-timing:
 	TIMING_DB=$(RESULTS)/3_place.odb TIMING_SDC=constraints/llrf_func.sdc TIMING_PATHS=$(WORK)/placed_paths.rpt \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 $(OPENROAD) flow/placed_timing.tcl | grep "^placed timing"
 
-# Layout picture
+# Layout pictures
 picture:
 	openroad -python -exit flow/layout_image.py $(PICTURE_DB) $(PICTURE)
+
+# Draw the routed database as the layout viewer shows it
+.PHONY: routed-picture
+routed-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(SIGNOFF_DB) PICTURE=runs/routed.png \
+	  openroad -no_init -exit flow/routed_image.tcl
 
 # Skew schedule check
 # The routed database and its parasitics are used once they exist, else the
