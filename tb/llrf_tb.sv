@@ -630,9 +630,14 @@ module llrf_tb;
 
   // Commit and wait for COMMIT.done
   task automatic commit();
+    apb_write(A_COMMIT, 32'h1);
+    poll_commit();
+  endtask
+
+  // Wait for COMMIT.done after a commit request
+  task automatic poll_commit();
     logic [31:0] value;
     int polls;
-    apb_write(A_COMMIT, 32'h1);
     polls = 0;
     forever begin
       apb_read(A_COMMIT, value);
@@ -821,8 +826,20 @@ module llrf_tb;
     $display("case %s: %0d cycles", name, vec_n);
   endtask
 
+  // Turn length in effect for a TURN_LENGTH value
+  function automatic int clamped_length(input logic [31:0] value);
+    int length;
+    length = int'(value[9:0]);
+    if (length < 256) length = 256;
+    if (length > 512) length = 512;
+    return length & ~1;
+  endfunction
+
   task automatic run_case(input string name);
     int writes;
+    int staged_length;
+    int length;
+    int loaded;
     load_case(name);
     stim_mode = STIM_VECTOR;
     vec_check = 1;
@@ -831,11 +848,16 @@ module llrf_tb;
 
     // Apply the configuration list up to its end or its first later commit, then commit
     writes = 0;
+    staged_length = TURN;
     while (vec_cfg[writes][47:32] !== CFG_END && vec_cfg[writes][47:32] !== CFG_COMMIT_AT && writes < 1024) begin
       apb_write(vec_cfg[writes][47:32], vec_cfg[writes][31:0]);
+      if (vec_cfg[writes][47:32] == A_TURN_LENGTH) staged_length = int'(vec_cfg[writes][31:0]);
       writes++;
     end
     apb_write(A_COMMIT, 32'h1);
+    loaded = TURN;
+    length = clamped_length(staged_length);
+    model_len_next = length;
     check(cycle < 400, $sformatf("configuration of %0d writes ended at cycle %0d, after cycle 400", writes, cycle));
     $display("case %s: %0d writes, commit at cycle %0d", name, writes, cycle);
     wait_cycle(600);
@@ -853,17 +875,22 @@ module llrf_tb;
       boundary = int'(vec_cfg[writes][31:0]);
       writes++;
       first = writes;
-      check(boundary % TURN == 0 && cycle < boundary - 200, $sformatf("commit boundary %0d at cycle %0d", boundary, cycle));
+      check(boundary > loaded && (boundary - loaded) % length == 0 && cycle < boundary - 200,
+            $sformatf("commit boundary %0d at cycle %0d, turns of %0d from %0d", boundary, cycle, length, loaded));
 
       // Stage after the previous boundary, so the request can only load at this one
-      wait_cycle(boundary - TURN + 16);
+      wait_cycle(boundary - length + 16);
       apb_read(A_COMMIT, value);
       check(value[2:0] == 3'b010, $sformatf("COMMIT %h before staging for boundary %0d", value, boundary));
       while (vec_cfg[writes][47:32] !== CFG_END && vec_cfg[writes][47:32] !== CFG_COMMIT_AT && writes < 1024) begin
         apb_write(vec_cfg[writes][47:32], vec_cfg[writes][31:0]);
+        if (vec_cfg[writes][47:32] == A_TURN_LENGTH) staged_length = int'(vec_cfg[writes][31:0]);
         writes++;
       end
       apb_write(A_COMMIT, 32'h1);
+      loaded = boundary;
+      length = clamped_length(staged_length);
+      model_len_next = length;
 
       // Leave the request time to cross before the boundary edge
       check(cycle < boundary - 64, $sformatf("commit for boundary %0d written at cycle %0d", boundary, cycle));
@@ -1663,6 +1690,33 @@ module llrf_tb;
       apb_access(0, capture_address(0, 3, 0), 0, 0, value, error, waits, done);
       check(done && error, "capture read after rearm not refused");
     end
+
+    // Fault shortly before the boundary whose commit rearms, so the rearm comes later and wins
+    // The freeze edge is three after the last sample written, measured above from the fault's strobe.
+    begin
+      int leads [4] = '{2, 3, 4, 6};
+      int lag;
+      lag = sample - fault_cycle;
+      foreach (leads[i]) begin
+        int boundary;
+        int freeze_edge;
+        logic [31:0] control;
+        wait_position(100, 200);
+        apb_read(A_CONTROL, control);
+        apb_write(A_CONTROL, control | 32'h200);
+        next_boundary(boundary);
+        apb_write(A_COMMIT, 32'h1);
+        wait_cycle(boundary - leads[i] - lag - 4);
+        send_events(CODE_FAULT, 0, 0, 1);
+        freeze_edge = strobe_cycles[0] + lag + 3;
+        poll_commit();
+        read_status(value);
+        check(freeze_edge > boundary - 2 || !value[ST_FROZEN], $sformatf("STATUS %h after a fault near edge %0d and a rearm at boundary %0d",
+              value, freeze_edge, boundary));
+        $display("capture: fault near edge %0d, rearm at boundary %0d, frozen %b", freeze_edge, boundary, value[ST_FROZEN]);
+        if (value[ST_FROZEN]) rearm();
+      end
+    end
   endtask
 
   task automatic configure_resets_set(input logic [31:0] kp, input int length);
@@ -1909,6 +1963,72 @@ module llrf_tb;
     commit();
     wait_cycles(20);
     check_drive(cycle - 10, cycle, -1000, "drive after a new commit");
+
+    // rst_dsp_n at every point of a readback, which completes once with PSLVERR or with the served word
+    for (int step = 0; step < 2 * 72; step++) begin
+      bit capture_read;
+      real delay;
+      capture_read = step >= 72;
+      delay = 2.0 + 5.0 * (step % 72);
+      @(posedge apb_clock);
+      #0.5;
+      fork
+        apb_access(0, capture_read ? capture_address(0, 9, 0) : A_POSITION, 0, 0, value, error, waits, done);
+        begin
+          #(delay);
+          assert_dsp();
+          repeat (10) @(posedge dsp_clock);
+          release_dsp();
+        end
+      join
+      if (capture_read) begin
+        check(done && error && value == 0, $sformatf("capture read with rst_dsp_n %0.1f ns after its start: done %b error %b data %h",
+              delay, done, error, value));
+      end else begin
+        check(done && ((error && value == 0) || (!error && value[25:16] == TURN && value[15:9] == 0 && value[8:0] < TURN)),
+              $sformatf("POSITION read with rst_dsp_n %0.1f ns after its start: done %b error %b data %h", delay, done, error, value));
+      end
+      wait_cycle(0);
+      repeat (4) @(posedge apb_clock);
+    end
+    $display("resets: dsp reset at every point of a readback checked");
+
+    // Load a comb set whose delay is 100, then reset the dsp logic alone
+    stim_mode = STIM_RAMP;
+    apb_write(A_KP, 32'h0);
+    apb_write(A_COMB_GAIN, 32'h0000_2000);
+    apb_write(A_COMB_COEF01, 32'h0000_8000);
+    apb_write(A_COMB_COEF23, 32'h0);
+    apb_write(A_COMB_COEF4, 32'h0);
+    apb_write(A_COMB_CONFIG, 32'd100);
+    apb_write(A_CONTROL, 32'h2);
+    commit();
+    pulse_dsp_reset(10);
+
+    // Commit the same staged set for boundary 1440, so the history read one turn back holds errors
+    // With c0 = -1.0, w = 0 and g = 1.0 the drive is minus the error read by tap 0, which takes its delay at n - 6.
+    wait_cycle(2 * TURN + 16);
+    apb_write(A_COMMIT, 32'h1);
+    boundary = 3 * TURN;
+    wait_cycle(boundary + 60);
+    for (int n = boundary - 8; n <= boundary + 40; n++) begin
+      logic [63:0] history;
+      logic signed [15:0] expected_i;
+      logic signed [15:0] expected_q;
+      expected_i = 0;
+      expected_q = 0;
+      if (n >= boundary + 3) begin
+        history = expected_buffer0(n - TURN + ((n >= boundary + 7) ? 100 : 0), 0, 0);
+        expected_i = sat16(-longint'($signed(history[31:16])));
+        expected_q = sat16(-longint'($signed(history[15:0])));
+      end
+      if (obs_i[n + 8] != expected_i || obs_q[n + 8] != expected_q) begin
+        fail($sformatf("comb drive of sample %0d is %0d %0d, expected %0d %0d with delay %0d", n, obs_i[n + 8], obs_q[n + 8],
+             expected_i, expected_q, (n >= boundary + 7) ? 100 : 0));
+        break;
+      end
+    end
+    $display("resets: comb delay back at 0 after a dsp reset");
   endtask
 
   // Polar loop against a klystron of 0.9 at +10 degrees with 60 samples of delay
@@ -2204,6 +2324,10 @@ module llrf_tb;
     check(obs_i[marker - 1] != 0 || obs_i[marker - 2] != 0, "feedforward term zero before the alignment");
     if (cleared >= 0) check_drive(cleared, marker + 1200, 0, "feedforward through and after the sweep");
     $display("align: feedforward zero from %0d cycles after the marker", cleared - marker);
+
+    // Reset and run the case whose commits change the turn length while the comb and the tables learn
+    #0.5;
+    run_case("turn_change");
   endtask
 
   // Run the whole design from scan_clk
