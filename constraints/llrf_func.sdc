@@ -76,15 +76,12 @@ set_output_delay -clock clk_evt 0.0 [get_ports {test_so[6]}]
 set_input_delay -clock clk_apb 0.0 [get_ports {test_si[7]}]
 set_output_delay -clock clk_apb 0.0 [get_ports {test_so[7]}]
 
-# Outside shift test_si reaches only deselected scan inputs and nothing
-# samples test_so, so bound them like asynchronous ports and check no hold.
+# Outside shift test_si reaches only deselected scan inputs, so bound it
+# like an asynchronous port and check no hold. test_so needs no exception:
+# its gate holds it at 0 while test_mode is 0.
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports test_si*]
-# Same bound on the chain outputs.
-set_max_delay 8.333 -ignore_clock_latency -to [get_ports test_so*]
 # Scan inputs are held steady outside shift.
 set_false_path -hold -from [get_ports test_si*]
-# Nothing samples the chain outputs outside shift.
-set_false_path -hold -to [get_ports test_so*]
 
 # Crossings between clk_dsp and clk_evt
 # Every crossing ends in a two-stage synchronizer or in data held stable by
