@@ -57,9 +57,9 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 repair_timing -setup -setup_margin $setup_margin -sequence sizeup -skip_last_gasp -max_passes 20
 
 # Find the SRAM pins near their limits
-# The flow's extraction reads about 12% below sign-off's at the slow
-# corner, so pins are taken from 85% of their Liberty limit.
-set limit_share [expr {[info exists ::env(ECO_LIMIT_SHARE)] ? $::env(ECO_LIMIT_SHARE) : 0.85}]
+# Rerouting around the new cells lengthened one untouched SRAM output net
+# from under 85% of its limit to 106% in run r07, so pins are taken from 75%.
+set limit_share [expr {[info exists ::env(ECO_LIMIT_SHARE)] ? $::env(ECO_LIMIT_SHARE) : 0.75}]
 
 proc pin_check {net pin_name check} {
   sta::redirect_string_begin
@@ -206,9 +206,13 @@ while {[check_antennas] && $rounds < 3} {
   incr rounds
 }
 
-# Refill and reconnect the supplies
+# Refill, reconnect the supplies and save
+# The database is written before extraction, which drops the router's
+# patches (min-area fixes among them).
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
+write_db $::env(ECO_OUTPUT)
+puts "eco: written to $::env(ECO_OUTPUT)"
 
 # Check timing on extracted parasitics
 define_process_corner -ext_model_index 0 X
@@ -227,11 +231,10 @@ puts [format "eco: worst setup %.4f ns, worst hold %.4f ns after the changes" [e
 
 # Stop on a new miss
 if {$setup_after < 0 && $setup_after < $setup_before} {
+  file delete $::env(ECO_OUTPUT)
   error "eco: setup is worse than before the changes"
 }
 if {$hold_after < 0 && $hold_after < $hold_before} {
+  file delete $::env(ECO_OUTPUT)
   error "eco: hold is worse than before the changes"
 }
-
-write_db $::env(ECO_OUTPUT)
-puts "eco: written to $::env(ECO_OUTPUT)"
