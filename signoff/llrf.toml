@@ -105,6 +105,14 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "apb_paddr is a byte address of 32-bit registers, so its two low bits are ignored."
 
+# Decks
+# The kit's extra rules run flat, one rule file to a core, and two of their
+# six files had not finished after 90 minutes on this 3.1 mm2 die (run r07).
+# They are left out, as the release does for blocks of over 10,000 cells;
+# the main rules run in full.
+[decks]
+extra_rules = false
+
 # Supply feed
 # The block's supply pins are the TopMetal2 straps, which run east-west
 # across the core. The chip joins them at both ends, at the core's west
