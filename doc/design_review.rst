@@ -125,10 +125,11 @@ Verona-LLRF interface. R12 to R16 came from a second pass over the refined desig
      - Medium
      - ``rst_dsp_n`` alone while a readback waits leaves the acknowledge low forever, so the APB bus
        hangs. A pending commit is silently lost.
-     - Complete the waiting access once with PSLVERR, refuse readbacks and commits while the APB side
-       sees the reset, and report the cancelled commit in ``COMMIT``.
-     - ``test=resets``: a ``rst_dsp_n`` pulse while ``apb_pready`` is low. ``test=apb`` for the error
-       cases
+     - Complete the waiting access once with PSLVERR, or with the response that ``clk_dsp`` had already
+       served (the served word and error are held through the reset), refuse readbacks and commits while
+       the APB side sees the reset, and report the cancelled commit in ``COMMIT``.
+     - ``test=resets``: a ``rst_dsp_n`` pulse while ``apb_pready`` is low, and at every 5 ns of a
+       ``POSITION`` and a ``CAPTURE`` readback. ``test=apb`` for the error cases
    * - R15
      - Medium
      - Full scan has no legal capture cycle. ``test_mode`` may change only in reset, yet capture needs

@@ -241,7 +241,8 @@ Errors
    * - Read of ``CAPTURE`` while the buffers are not frozen
      - PSLVERR, data 0
    * - ``rst_dsp_n`` asserted while a readback waits
-     - The access completes once with PSLVERR, data 0
+     - The access completes once with PSLVERR, data 0, or with the response that ``clk_dsp`` had
+       already served
 
 Register map
 ------------
@@ -413,8 +414,8 @@ half of a change.
 #. Write the staged registers. Set ``CONTROL.arm`` to align the turn counter to the next turn marker, and
    ``CONTROL.capture_rearm`` to release frozen capture buffers.
 #. Write ``COMMIT`` with bit 0 set. ``pending`` sets, and ``done`` and ``cancelled`` clear.
-#. At the first turn boundary after the request reaches ``clk_dsp``, every shadow loads and the commands
-   act. The acknowledge then returns to ``clk_apb``.
+#. At the first turn boundary that comes three or more cycles after the request reaches ``clk_dsp``,
+   every shadow loads and the commands act. The acknowledge then returns to ``clk_apb``.
 #. The slave clears ``arm`` and ``capture_rearm`` in the staged ``CONTROL``, clears ``pending`` and sets
    ``done``. Poll ``COMMIT`` until ``done`` reads 1. This takes at most one turn plus the two crossings.
 
@@ -476,8 +477,8 @@ Where the order is free, either outcome is correct, and the testbench must accep
      - PSLVERR, nothing changes
    * - Shadow registers
      - Commit request, turn boundary
-     - Order free. A request seen in the cycle before a boundary edge loads at that edge, otherwise at
-       the next boundary
+     - Order free. A request that reaches ``clk_dsp`` three or more cycles before a boundary edge loads
+       at that edge, otherwise at the next boundary
    * - Turn counter
      - Arm command, turn marker
      - Order free. A marker that reaches ``clk_dsp`` in the cycles of the commit itself may be compared
@@ -510,9 +511,10 @@ creates or repeats a transfer in another.
        clear sweep runs and the shadows hold their reset values until the next commit
      - Events are dropped until the ``clk_evt`` side sees the release, two or three ``clk_evt`` cycles
        after cycle 0
-     - A pending commit is cancelled and a waiting readback ends with PSLVERR. New commits and readbacks
-       get PSLVERR until the APB side sees the release, two or three ``clk_apb`` cycles after cycle 0.
-       Staged registers, ``ID`` and ``COMMIT`` work throughout
+     - A pending commit is cancelled and a waiting readback ends with PSLVERR, unless ``clk_dsp`` had
+       already served it. New commits and readbacks get PSLVERR until the APB side sees the release,
+       two or three ``clk_apb`` cycles after cycle 0. Staged registers, ``ID`` and ``COMMIT`` work
+       throughout
    * - ``rst_evt_n``
      - Unaffected. The turn counter keeps its count and alignment
      - Events are ignored. An event in flight is either delivered before the reset or lost, never

@@ -346,10 +346,11 @@ Configuration
 -------------
 
 Staged registers live in ``clk_apb`` and shadow registers in ``clk_dsp``. A commit request is held until
-the first turn boundary after ``clk_dsp`` sees it. At that boundary edge b every shadow register loads
-from its staged register, and the arm and rearm commands act. A register that loads at edge e computes
-with the shadow values as they stand just before e, so registers that load at b + 1 and later use the
-new set.
+the first turn boundary that comes three or more cycles after ``clk_dsp`` sees it. The load is decided
+that early so that a new turn length can start its clear sweep at the boundary itself. At that boundary
+edge b every shadow register loads from its staged register, and the arm and rearm commands act. A
+register that loads at edge e computes with the shadow values as they stand just before e, so registers
+that load at b + 1 and later use the new set.
 
 Sample n takes each setting at one edge, given in the table below relative to its stage-1 edge n, and
 uses the new value when that edge is later than b. Most settings are taken in the stage that uses them.
@@ -555,7 +556,9 @@ zero at addresses 0 to 511 in order and port A is idle. It starts:
 A new trigger during a sweep restarts it at address 0. ``STATUS.sweep_busy`` is set while it runs. During
 the sweep the comb and feedforward terms are zero, learning is off, and the data path writes none of the
 four macros. Error-history writes resume with the first sample whose stage-2 edge follows the last sweep
-write. Comb-average and table writes resume with the first sample whose memory read follows the sweep.
+write. Comb-average and table writes resume with the first sample whose own stage-1 read (the comb average, and
+the table entry on port A) follows the sweep. A learning sample whose use read fell inside the sweep
+makes no table update, even though its update read on port B comes after the sweep.
 Every read that fell inside the sweep counts as zero.
 
 The capture buffers are not swept. They are overwritten within one turn.
@@ -619,8 +622,9 @@ a transfer.
      - Pipeline, shadows, turn counter, polar state and capture control take their reset values. A clear
        sweep starts at cycle 0. The drive is zero with ``drive_valid`` low until valid samples reach
        stage 9
-     - A pending commit is cancelled and a waiting readback ends with an error. Commits and readbacks are
-       refused while the APB side sees the reset. Events are dropped. Staged registers keep their values
+     - A pending commit is cancelled and a waiting readback ends with an error, or with its data if
+       ``clk_dsp`` served it before the reset. Commits and readbacks are refused while the APB side sees
+       the reset. Events are dropped. Staged registers keep their values
    * - ``rst_evt_n``
      - Event registers, both event crossings at the ``clk_evt`` end and ``marker_overrun`` are cleared
      - The ``clk_dsp`` ends are cleared. The counter keeps its count and alignment. No event is created or

@@ -399,10 +399,12 @@ class Llrf:
                     if load.turn_length != length:
                         # The sweep writes zero to every word of the comb
                         # and feedforward memories and blocks other writes
-                        # until it ends, so the words read as zero after it.
+                        # until it ends, so the words read as zero after it and
+                        # table updates still in flight are lost.
                         self.sweep_start = edge
                         for memory in (error_hist_i, error_hist_q, average_i, average_q, table_i, table_q):
                             memory[:] = [0] * MEMORY_WORDS
+                        learning_updates.clear()
             sweep_start = self.sweep_start
             sweeping = sweep_start <= edge < sweep_start + SWEEP_CYCLES
 

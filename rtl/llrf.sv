@@ -184,6 +184,7 @@ module llrf #(
   logic [9:0]  cfg_turn_length;
   logic        cmd_arm_pulse;
   logic        cmd_rearm_pulse;
+  logic        length_change_taken;
 
   // Staged configuration and crossings
   logic        commit_req;
@@ -305,6 +306,7 @@ module llrf #(
     .staged_drive_limit       (staged_drive_limit),
     .staged_turn_length       (staged_turn_length),
     .turn_boundary            (turn_boundary),
+    .length_change_taken      (length_change_taken),
     .cfg_pi_enable            (cfg_pi_enable),
     .cfg_comb_enable          (cfg_comb_enable),
     .cfg_ff_enable            (cfg_ff_enable),
@@ -380,22 +382,23 @@ module llrf #(
 
   // Turn position and clear sweep
   llrf_turn u_turn (
-    .clk               (clk_dsp_root),
-    .rst_n             (rst_dsp_sync_n),
-    .cfg_turn_length   (cfg_turn_length),
-    .turn_marker_pulse (turn_marker_pulse),
-    .cmd_arm_pulse     (cmd_arm_pulse),
-    .running           (running),
-    .position          (position),
-    .turn_boundary     (turn_boundary),
-    .turn_parity       (turn_parity),
-    .armed             (armed),
-    .aligned           (aligned),
-    .offset_error      (offset_error),
-    .turn_offset       (turn_offset),
-    .sweep_write       (sweep_write),
-    .sweep_address     (sweep_address),
-    .sweep_busy        (sweep_busy)
+    .clk                 (clk_dsp_root),
+    .rst_n               (rst_dsp_sync_n),
+    .cfg_turn_length     (cfg_turn_length),
+    .turn_marker_pulse   (turn_marker_pulse),
+    .cmd_arm_pulse       (cmd_arm_pulse),
+    .length_change_taken (length_change_taken),
+    .running             (running),
+    .position            (position),
+    .turn_boundary       (turn_boundary),
+    .turn_parity         (turn_parity),
+    .armed               (armed),
+    .aligned             (aligned),
+    .offset_error        (offset_error),
+    .turn_offset         (turn_offset),
+    .sweep_write         (sweep_write),
+    .sweep_address       (sweep_address),
+    .sweep_busy          (sweep_busy)
   );
 
   // Stage 1

@@ -27,6 +27,7 @@ module llrf_config (
   input  logic [14:0] staged_drive_limit,
   input  logic [9:0]  staged_turn_length,
   input  logic        turn_boundary,
+  output logic        length_change_taken,
   output logic        cfg_pi_enable,
   output logic        cfg_comb_enable,
   output logic        cfg_ff_enable,
@@ -110,20 +111,6 @@ module llrf_config (
     .q     (rb_req_sync)
   );
 
-  // Load the whole staged set at a turn boundary
-  logic load;
-  assign load = turn_boundary & commit_req_sync & ~commit_ack & ~dsp_sees_apb_reset;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      commit_ack <= 1'b0;
-    end else if (dsp_sees_apb_reset) begin
-      commit_ack <= 1'b0;
-    end else begin
-      commit_ack <= load | (commit_ack & commit_req_sync);
-    end
-  end
-
   // Clamp the turn length to 256..512 and make it even
   logic [9:0] turn_length_clamped;
 
@@ -134,6 +121,44 @@ module llrf_config (
       turn_length_clamped = 10'd512;
     end else begin
       turn_length_clamped = staged_turn_length & 10'h3FE;
+    end
+  end
+
+  // Decide the load two cycles ahead
+  // The turn unit starts the clear sweep of a new turn length two edges before the boundary, so the
+  // load decision and the length comparison must both be registered by then. cfg_length_change
+  // samples the staged length like a shadow register, under the synchronized request.
+  logic commit_valid;
+  logic commit_taken;
+  logic commit_ready;
+  logic cfg_length_change;
+  logic load;
+  assign commit_valid = commit_req_sync & ~dsp_sees_apb_reset;
+  assign load = turn_boundary & commit_ready;
+  assign length_change_taken = commit_valid & commit_taken & cfg_length_change;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_taken <= 1'b0;
+      commit_ready <= 1'b0;
+      cfg_length_change <= 1'b0;
+    end else begin
+      commit_taken <= commit_valid & ~load & (commit_taken | ~commit_ack);
+      commit_ready <= commit_valid & commit_taken & ~load;
+      if (commit_valid & ~commit_taken & ~commit_ack) begin
+        cfg_length_change <= turn_length_clamped != cfg_turn_length;
+      end
+    end
+  end
+
+  // Load the whole staged set at a turn boundary
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_ack <= 1'b0;
+    end else if (dsp_sees_apb_reset) begin
+      commit_ack <= 1'b0;
+    end else begin
+      commit_ack <= load | (commit_ack & commit_req_sync);
     end
   end
 
@@ -260,8 +285,6 @@ module llrf_config (
       serve_state <= SERVE_IDLE;
       serve_addr <= 16'd0;
       rb_ack <= 1'b0;
-      rb_data <= 32'd0;
-      rb_error <= 1'b0;
       cap_rd_pulse <= 1'b0;
       cap_rd_buffer <= 1'b0;
       cap_rd_word <= 9'd0;
@@ -288,8 +311,6 @@ module llrf_config (
             cap_rd_word <= serve_addr[11:3];
             serve_state <= SERVE_CAPTURE;
           end else begin
-            rb_data <= status_data;
-            rb_error <= 1'b0;
             rb_ack <= 1'b1;
             serve_state <= SERVE_DONE;
           end
@@ -305,8 +326,6 @@ module llrf_config (
           if (!rb_req_sync) begin
             serve_state <= SERVE_IDLE;
           end else begin
-            rb_data <= cap_rd_error ? 32'd0 : capture_half;
-            rb_error <= cap_rd_error;
             rb_ack <= 1'b1;
             serve_state <= SERVE_DONE;
           end
@@ -321,6 +340,24 @@ module llrf_config (
           serve_state <= SERVE_IDLE;
         end
       endcase
+    end
+  end
+
+  // Latch the served word
+  // These registers have no reset. An acknowledge that is already crossing when rst_dsp_n asserts
+  // still completes the access on clk_apb, and it must find the word and error that it was sent with.
+  logic serve_status;
+  logic serve_fetch;
+  assign serve_status = (serve_state == SERVE_DECODE) & rb_req_sync & ~serve_capture & ~dsp_sees_apb_reset;
+  assign serve_fetch = (serve_state == SERVE_FETCH) & rb_req_sync & ~dsp_sees_apb_reset;
+
+  always_ff @(posedge clk) begin
+    if (serve_status) begin
+      rb_data <= status_data;
+      rb_error <= 1'b0;
+    end else if (serve_fetch) begin
+      rb_data <= cap_rd_error ? 32'd0 : capture_half;
+      rb_error <= cap_rd_error;
     end
   end
 

@@ -71,7 +71,23 @@ module llrf_feedforward (
   logic       learn_sample;
   assign target_difference = {1'b0, position} - {3'd0, cfg_ff_delay};
   assign target_wrapped = 9'(target_difference[9] ? target_difference + cfg_turn_length : target_difference);
-  assign learn_sample = s1_valid & cfg_ff_learn & (position[0] == turn_parity);
+  // Follow the sweep on the edges of its memory writes
+  // sweep_write leads the writes by two registers, and a sample whose stage-1 edge falls on a
+  // sweep write does not learn, because its use read counts as zero.
+  logic sweep_ahead;
+  logic sweep_edge;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_ahead <= 1'b1;
+      sweep_edge <= 1'b1;
+    end else begin
+      sweep_ahead <= sweep_write;
+      sweep_edge <= sweep_ahead;
+    end
+  end
+
+  assign learn_sample = s1_valid & cfg_ff_learn & (position[0] == turn_parity) & ~sweep_edge;
 
   // Carry the tag along stages 2 to 6
   logic       tag_learn [2:6];

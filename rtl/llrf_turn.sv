@@ -6,6 +6,7 @@ module llrf_turn (
   input  logic [9:0] cfg_turn_length,
   input  logic       turn_marker_pulse,
   input  logic       cmd_arm_pulse,
+  input  logic       length_change_taken,
   output logic       running,
   output logic [8:0] position,
   output logic       turn_boundary,
@@ -83,22 +84,27 @@ module llrf_turn (
     end
   end
 
-  // Start a sweep when the count moves or the turn length changes
-  logic [9:0] length_previous;
-  logic       count_changed;
-  logic       length_changed;
-  logic       sweep_trigger;
-  assign count_changed = align && free_next != 9'd0;
-  assign length_changed = cfg_turn_length != length_previous;
-  assign sweep_trigger = count_changed | length_changed;
+  // Flag the cycle before a wrap
+  // An alignment in that cycle is not foreseen, but it moves the count and starts a sweep itself.
+  logic wrap_ahead;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      length_previous <= 10'd480;
+      wrap_ahead <= 1'b0;
     end else begin
-      length_previous <= cfg_turn_length;
+      wrap_ahead <= ~align & ({1'b0, position} == cfg_turn_length - 10'd3);
     end
   end
+
+  // Start a sweep when the count moves or the turn length changes
+  // A new length triggers its sweep two edges before the boundary that loads it, as the reset sweep
+  // does before cycle 0, so the first sweep write and the zeroed terms fall on the boundary edge.
+  logic count_changed;
+  logic length_changed;
+  logic sweep_trigger;
+  assign count_changed = align && free_next != 9'd0;
+  assign length_changed = wrap_ahead & length_change_taken;
+  assign sweep_trigger = count_changed | length_changed;
 
   // Count the sweep one cycle ahead of the memory write ports
   logic       sweep_active;
