@@ -20,9 +20,9 @@ proc save_routed_view {} {
   gui::set_display_controls "Misc/Instances/Pins" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
 
-  # Write about 1,600 pixels across
+  # Write about 1,200 pixels across
   set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
-  save_image -resolution [expr {$width / 1600.0}] $::env(PICTURE)
+  save_image -resolution [expr {$width / 1200.0}] $::env(PICTURE)
 }
 
 gui::show "save_routed_view" false

@@ -74,6 +74,24 @@ that gives the figure.
      - --
      - 2 antenna nets
      - r05 plus 43 buffers
+   * - r07
+     - 07870c5, flow 2e145fb, sign-off 17e1ff8
+     - GDS, ECO and sign-off
+     - +0.120
+     - 0.000
+     - +0.044 (fast)
+     - 0
+     - no verdict (extra rules unfinished); 9,672 router markers after the ECO
+     - 957,417 (ECO, fill excluded)
+   * - r08
+     - r07 database, flow 23d48e5, sign-off 080d7bd
+     - ECO, GDS and sign-off
+     - +0.120
+     - 0.000
+     - +0.044 (fast)
+     - 0
+     - 0 (main rules)
+     - 957,891 (ECO, fill excluded)
 
 Records of the runs that decided something:
 
@@ -83,3 +101,12 @@ Records of the runs that decided something:
 * `r04 RTL freeze, placement and the clock tree <r04_freeze.rst>`_: area at freeze and the skew schedule.
 * `r05 first full pass and sign-off <r05_first_full_pass.rst>`_: routing, GDS and every sign-off group.
 * `r06 ECO trial <r06_eco_trial.rst>`_: buffers at the SRAM pins and one resize clear the timing misses of r05.
+* `r07 rebuild, ECO and sign-off <r07_rebuild_and_eco.rst>`_: the flow again from synthesis, the ECO stage
+  end to end and a whole sign-off run, with the ECO's lost router patches and the first faults of the new
+  bench checks.
+* `r08 ECO and sign-off <r08_eco_signoff.rst>`_: the corrected ECO and the whole sign-off, SIGNOFF OPEN
+  with only the frozen RTL's bench misses open.
+
+Generated files: ``signoff.csv`` is written by ``signoff run signoff/llrf.toml --record`` (run r08), and
+sign-off's record check compares later runs with it. ``routed.png`` is drawn by ``make routed-picture``
+from the r08 database, and ``placed.png`` by ``make picture`` from the r04 placement.
