@@ -92,6 +92,15 @@ that gives the figure.
      - 0
      - 0 (main rules)
      - 957,891 (ECO, fill excluded)
+   * - r09
+     - b51fdf3, flow 23d48e5
+     - placement repair
+     - -0.554 legalized, +0.024 repaired
+     - -2.858, 0.000
+     - --
+     - --
+     - --
+     - not kept
 
 Records of the runs that decided something:
 
@@ -106,6 +115,8 @@ Records of the runs that decided something:
   bench checks.
 * `r08 ECO and sign-off <r08_eco_signoff.rst>`_: the corrected ECO and the whole sign-off, SIGNOFF OPEN
   with only the frozen RTL's bench misses open.
+* `r09 placement of the fixed RTL <r09_fixed_rtl_placement.rst>`_: the RTL fixes place and meet timing after
+  placement repair.
 
 Generated files: ``signoff.csv`` is written by ``signoff run signoff/llrf.toml --record`` (run r08), and
 sign-off's record check compares later runs with it. ``routed.png`` is drawn by ``make routed-picture``

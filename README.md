@@ -55,7 +55,9 @@ at commit 080d7bd) on the ECO database of the frozen RTL, and ended SIGNOFF OPEN
 LVS among them. Setup and hold are met in both modes at the slow, typical and fast corners, and every
 SRAM pin meets its slew and load limit. The four open checks are bench, gatesim, coverage and mutants:
 the two checks written after the freeze fail on the frozen RTL that this layout holds. The RTL of commit
-b51fdf3 passes them, but it has not been laid out, and the row `layout-rtl` in `signoff/pending` says so.
+b51fdf3 passes them, but it has only been placed (run r09: clk_dsp -0.554 ns legalized, over the -0.42 ns
+allowed before repair, and +0.024 ns after placement repair), and the row `layout-rtl` in
+`signoff/pending` says so.
 The kit's extra DRC rules were not run, because two of their six rule files had not finished after 90
 minutes (run r07), and the release leaves them out above 10,000 cells as well; the density rules were not
 run either. The project's own checks (scan shift, four-state reset, hold buffers, skew schedule,
