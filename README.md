@@ -63,6 +63,16 @@ minutes (run r07), and the release leaves them out above 10,000 cells as well; t
 run either. The project's own checks (scan shift, four-state reset, hold buffers, skew schedule,
 floorplan) pass on the r08 database. `runs/signoff.csv` holds r08's figures.
 
+Other open items:
+
+- Two mutants survive on the fixed RTL. `u_comb.write_allowed` stuck at 1 lets through only comb-average
+  writes of samples whose reads fell inside a sweep, and those write zero to words the sweep has already
+  cleared. `u_apb.u_commit_ack_sync.stage1` without reset always samples the cleared acknowledge while
+  `rst_apb_n` is held for its 80 ns with the clocks running. No legal input observes either; this is an
+  analysis, not a proof.
+- The scan capture procedure is specified but not simulated, since the project has no pattern generator.
+- The legalized placement of the fixed RTL misses the -0.42 ns allowed before repair (run r09).
+
 The planned size of 32,000 cells is corrected by the first synthesis, as run r01 explains. The locked
 limits give `cells = 64000`, so the size check allows 96,000 cells and does not hold the design to the
 requirements' estimate.
