@@ -2,20 +2,35 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
-WORK := $(CURDIR)/build/flow
+
+# Outline
+# OUTLINE=base builds the outline of release 1.0 in build/, and
+# OUTLINE=compact the compact outline in build/compact/, each with its own
+# flow settings and sign-off configuration.
+OUTLINE ?= base
+ifeq ($(filter base compact,$(OUTLINE)),)
+$(error OUTLINE is base or compact, not $(OUTLINE))
+endif
+BUILD := build$(if $(filter compact,$(OUTLINE)),/compact)
+SIGNOFF_CONFIG := signoff/llrf$(if $(filter compact,$(OUTLINE)),_compact).toml
+SIGNOFF_NAME := llrf$(if $(filter compact,$(OUTLINE)),-compact)
+OUTLINE_FILE := flow/outline_$(OUTLINE).mk
+
+WORK := $(CURDIR)/$(BUILD)/flow
 RESULTS := $(WORK)/results/ihp-sg13g2/llrf/base
 KEYS := $(WORK)/keys
 SRAM_LIBS := $(WORK)/sram_lib
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) LLRF_SRAM_LIBS=$(SRAM_LIBS)
+  WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) LLRF_SRAM_LIBS=$(SRAM_LIBS) LLRF_OUTLINE=$(OUTLINE)
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 export TMPDIR ?= /tmp
 SHELL := /bin/bash
 
 # Files that each stage reads
 SYNTH_FILES := constraints/llrf_flow.sdc flow/sram_margin.py $(sort $(wildcard rtl/*.sv))
-FLOORPLAN_FILES := flow/netlist.tcl flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl \
+FLOORPLAN_FILES := $(OUTLINE_FILE) flow/netlist.tcl flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl \
   flow/io.tcl flow/scan.tcl flow/pdn.tcl
+GLOBAL_PLACE_FILES := flow/global_place.tcl flow/output_stage.tcl flow/scan.tcl
 CTS_FILES := flow/halos.tcl flow/cts_pre.tcl flow/skew.tcl flow/cts.tcl constraints/llrf_flow.sdc constraints/llrf_flow_tree.sdc \
   constraints/skew_schedule.csv
 ROUTE_FILES := flow/route.tcl
@@ -67,7 +82,7 @@ floorplan: synth
 	  $(ORFS) do-floorplan)
 
 global-place: floorplan
-	$(call stage,global-place,floorplan,Placement,flow/scan.tcl,$(RESULTS)/3_3_place_gp.odb,\
+	$(call stage,global-place,floorplan,Placement,$(GLOBAL_PLACE_FILES),$(RESULTS)/3_3_place_gp.odb,\
 	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 legal: global-place
@@ -103,7 +118,7 @@ ECO_FILES := flow/eco.tcl constraints/llrf_func.sdc
 
 eco: final
 	$(call stage,eco,final,ECO,$(ECO_FILES),$(RESULTS)/7_eco.odb,\
-	  signoff run -j $(NUM_CORES) signoff/llrf.toml --only parasitics -D stage=6_final --out $(ECO_PARASITICS) && \
+	  signoff run -j $(NUM_CORES) $(SIGNOFF_CONFIG) --only parasitics -D stage=6_final --out $(ECO_PARASITICS) && \
 	  ECO_INPUT=$(RESULTS)/6_final.odb ECO_OUTPUT=$(RESULTS)/7_eco.odb ECO_SDC=constraints/llrf_func.sdc \
 	  ECO_SPEF_SLOW=$$(ls $(ECO_PARASITICS)/parasitics/slow*.spef) ECO_SPEF_FAST=$$(ls $(ECO_PARASITICS)/parasitics/fast*.spef) \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(WORK)/eco.log; test $${PIPESTATUS[0]} -eq 0)
@@ -131,7 +146,7 @@ eco-gds: eco gds
 # Floorplan and scan check on the placed database
 check-floorplan:
 	CHECK_DB=$(RESULTS)/3_place.odb CHECK_FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb \
-	  CHECK_CONFIG=flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
+	  CHECK_CONFIG=flow/config.mk CHECK_OUTLINE=$(OUTLINE_FILE) $(OPENROAD) scripts/check_floorplan.tcl
 
 # Prove that the check fails on a macro turned the wrong way and on an
 # outline that differs from the settings
@@ -150,15 +165,16 @@ check-floorplan-fault:
 	@FAULT_INPUT=$(RESULTS)/3_place.odb FAULT_OUTPUT=$(WORK)/fault/rotated.odb \
 	  $(OPENROAD) $(WORK)/fault/rotate.tcl
 	@if CHECK_DB=$(WORK)/fault/rotated.odb CHECK_FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb \
-	  CHECK_CONFIG=flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl; then \
+	  CHECK_CONFIG=flow/config.mk CHECK_OUTLINE=$(OUTLINE_FILE) $(OPENROAD) scripts/check_floorplan.tcl; then \
 	  echo "check-floorplan-fault: the check passed a rotated macro"; exit 1; \
 	else \
 	  echo "check-floorplan-fault: the check failed as it must"; \
 	fi
-	@sed 's/^export DIE_AREA = .*/export DIE_AREA = 0 0 2200 1432.635/' flow/config.mk > $(WORK)/fault/moved_outline.mk
-	@echo "fault: DIE_AREA widened to 2200 um in a copy of the settings"
+	@awk '/^export DIE_AREA = / { $$6 += 50 } { print }' $(OUTLINE_FILE) > $(WORK)/fault/moved_outline.mk
+	@grep -q '^export DIE_AREA = ' $(WORK)/fault/moved_outline.mk || { echo "check-floorplan-fault: no DIE_AREA in $(OUTLINE_FILE)"; exit 1; }
+	@echo "fault: DIE_AREA widened by 50 um in a copy of $(OUTLINE_FILE)"
 	@if CHECK_DB=$(RESULTS)/3_place.odb CHECK_FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb \
-	  CHECK_CONFIG=$(WORK)/fault/moved_outline.mk $(OPENROAD) scripts/check_floorplan.tcl; then \
+	  CHECK_CONFIG=flow/config.mk CHECK_OUTLINE=$(WORK)/fault/moved_outline.mk $(OPENROAD) scripts/check_floorplan.tcl; then \
 	  echo "check-floorplan-fault: the check passed a die off its planned outline"; exit 1; \
 	else \
 	  echo "check-floorplan-fault: the check failed on the outline as it must"; \
@@ -169,14 +185,19 @@ check-floorplan-fault:
 # detailed placement.
 ci-flow: legal
 	$(MAKE) --no-print-directory check-floorplan
-	signoff run -j $(NUM_CORES) signoff/llrf.toml --early $(RESULTS)/3_place.odb
+	signoff run -j $(NUM_CORES) $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb
+
+# Supply feed of the compact outline
+.PHONY: power-sources
+power-sources:
+	python3 scripts/power_sources.py flow/outline_compact.mk --out signoff/llrf_compact.power.toml
 
 # Model and bench
 cases:
 	python3 model/gen_cases.py
 
 bench:
-	signoff run -j $(NUM_CORES) signoff/llrf.toml --only lock,design,bench --out build/signoff-bench
+	signoff run -j $(NUM_CORES) $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
 
 # Continuous integration
 # The function checks and the flow run side by side; 'make -j3 ci'.
@@ -186,12 +207,14 @@ ci: ci-model ci-function ci-flow
 
 ci-model:
 	python3 model/test_model.py
+	python3 scripts/power_sources.py flow/outline_compact.mk --out build/power-check.toml
+	diff build/power-check.toml signoff/llrf_compact.power.toml
 	python3 model/gen_cases.py --out build/cases-check
 	diff -r build/cases-check tests/cases
 	for doc in doc/*.rst; do python3 -m docutils --halt=warning $$doc /dev/null || exit 1; done
 
 ci-function:
-	signoff run -j 4 signoff/llrf.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	signoff run -j 4 $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 # Placed timing by clock at the slow corner
 placed-timing:
@@ -252,7 +275,7 @@ check-schedule-fault:
 # The own checks judge the database after the ECO; name another with
 # SIGNOFF_DB, e.g. make scan-sim SIGNOFF_DB=$(RESULTS)/3_place.odb.
 SIGNOFF_DB ?= $(RESULTS)/7_eco.odb
-FAULTS := build/signoff-faults
+FAULTS := $(BUILD)/signoff-faults
 
 .PHONY: scan-sim scan-sim-fault reset-xcheck reset-xcheck-fault hold-buffers checks
 
@@ -266,7 +289,7 @@ endef
 
 # Shift a pattern through every scan chain
 scan-sim:
-	SCAN_DB=$(SIGNOFF_DB) scripts/scan_shift_sim.sh
+	SCAN_DB=$(SIGNOFF_DB) SCAN_WORK=$(BUILD)/scan-sim scripts/scan_shift_sim.sh
 
 # Prove that the simulation fails on a chain with one connection cut
 scan-sim-fault:
@@ -286,7 +309,7 @@ scan-sim-fault:
 
 # Apply each reset from an unknown state
 reset-xcheck:
-	RESET_DB=$(SIGNOFF_DB) scripts/reset_xcheck.sh
+	RESET_DB=$(SIGNOFF_DB) RESET_WORK=$(BUILD)/reset-xcheck scripts/reset_xcheck.sh
 
 # Prove that the simulation fails on an output flop without its reset
 reset-xcheck-fault:
@@ -323,7 +346,7 @@ SIGNOFF_FLAGS ?= $(if $(RELEASE),--release,--record)
 
 signoff: eco-gds
 	@status=0; \
-	signoff run -j $(NUM_CORES) signoff/llrf.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run -j $(NUM_CORES) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 

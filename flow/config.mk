@@ -48,13 +48,12 @@ export ABC_AREA = 1
 export SYNTH_ARGS = -booth
 
 # Floorplan
-# The outline is that of the RTL freeze (run r04), where the synthesized
-# cells and macros filled 56% of the core at a width 1.5 times the height
-# and a 17.5 um margin. It is given as coordinates, so that a change of the
-# RTL no longer moves the die, the macros or the supply feed.
+# Each outline has its own file of coordinates, named by LLRF_OUTLINE, so
+# that a change of the RTL moves neither the die, the macros nor the supply
+# feed.
 export PRE_FLOORPLAN_TCL = $(LLRF_ROOT)/flow/netlist.tcl
-export DIE_AREA = 0 0 2152.625 1432.635
-export CORE_AREA = 17.76 18.9 2135.04 1413.72
+export LLRF_OUTLINE ?= base
+include $(LLRF_ROOT)/flow/outline_$(LLRF_OUTLINE).mk
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(LLRF_ROOT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(LLRF_ROOT)/flow/fastroute.tcl
@@ -70,11 +69,9 @@ export PDN_TCL = $(LLRF_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL = $(LLRF_ROOT)/flow/pdn.tcl
 
 # Placement
-# Chains are stitched once the cells have a place. The cells fill about
-# 45% of the area that macros and halos leave; a target density of 0.55
-# keeps them near their nets without crowding the pin edges.
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LLRF_ROOT)/flow/scan.tcl
-export PLACE_DENSITY = 0.55
+# The output stage is placed at its pins and the chains are stitched once
+# the cells have a place. The target density is set with the outline.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LLRF_ROOT)/flow/global_place.tcl
 
 # Placement repair
 # Setup is repaired once on the legal placement, with parasitics estimated

@@ -58,14 +58,6 @@ global_route -start_incremental
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.15}]
 repair_timing -setup -setup_margin $setup_margin -sequence sizeup -skip_last_gasp -max_passes 20
 
-# Repair hold at the fast corner
-# The flow repairs hold to 0.05 ns on global-route parasitics, and the
-# routed wire took the worst path to 0.036 ns (run r10) and 0.020 ns
-# (run r11). Delay cells bring it back over the margin without touching
-# setup; in a trial on r10 17 of them gave 0.060 ns.
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.06}]
-repair_timing -hold -hold_margin $hold_margin -skip_last_gasp -max_passes 20
-
 # Find the SRAM pins near their limits
 # Rerouting around the new cells lengthened one untouched SRAM output net
 # from under 85% of its limit to 106% in run r07, so pins are taken from 75%.
@@ -190,6 +182,16 @@ foreach bterm [$block getBTerms] {
   incr count
 }
 puts "eco: $count drivers of output ports resized"
+
+# Repair hold at the fast corner
+# The flow repairs hold to 0.05 ns on global-route parasitics, and the
+# routed wire took the worst path to 0.036 ns (run r10) and 0.020 ns
+# (run r11). Delay cells bring it back over the margin without touching
+# setup; in a trial on r10 17 of them gave 0.060 ns. Hold comes after every
+# resize, since in run r12 the port drivers were strengthened after it and
+# left the output hold of drive_q[5] at 0.038 ns.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.06}]
+repair_timing -hold -hold_margin $hold_margin -skip_last_gasp -max_passes 20
 
 # Collect new and resized cells
 set changed {}

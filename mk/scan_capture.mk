@@ -1,6 +1,6 @@
 # Scan capture test
 
-CAPTURE_WORK ?= build/scan-capture
+CAPTURE_WORK ?= $(BUILD)/scan-capture
 
 .PHONY: scan-capture scan-capture-fault
 

@@ -6,10 +6,10 @@ ifeq ($(SIGNOFF_DB),)
 $(error mk/views.mk is included before SIGNOFF_DB is set)
 endif
 
-HANDOFF ?= build/handoff
-SIGNOFF_OUT ?= build/signoff/llrf
+HANDOFF ?= $(BUILD)/handoff
+SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
 SIGNOFF_GDS ?= $(basename $(SIGNOFF_DB)).gds
-VIEWS_WORK ?= build/views
+VIEWS_WORK ?= $(BUILD)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 VIEW_SPEF = $(SIGNOFF_OUT)/parasitics/$(1).spef

@@ -12,33 +12,43 @@ proc pass {message} {
 }
 
 # Inputs
-foreach name {CHECK_DB CHECK_FLOORPLAN_DB CHECK_CONFIG} {
+foreach name {CHECK_DB CHECK_FLOORPLAN_DB CHECK_CONFIG CHECK_OUTLINE} {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
     puts "check: MISS input $name is not set or not readable"
     exit 1
   }
 }
 
-# Outline from the flow settings
-proc config_value {name} {
-  set config [open $::env(CHECK_CONFIG)]
+# Outline from its settings
+proc config_value {name count} {
+  set config [open $::env(CHECK_OUTLINE)]
   set value ""
   foreach line [split [read $config] \n] {
     if {[regexp "^export $name = (.*)\$" $line -> value]} break
   }
   close $config
-  if {[llength $value] != 4} {
-    puts "check: MISS $name is not four coordinates in $::env(CHECK_CONFIG)"
+  if {[llength $value] != $count || ![string is list $value]} {
+    puts "check: MISS $name is not $count numbers in $::env(CHECK_OUTLINE)"
     exit 1
+  }
+  foreach number $value {
+    if {![string is double -strict $number]} {
+      puts "check: MISS $name holds '$number' in $::env(CHECK_OUTLINE)"
+      exit 1
+    }
   }
   return $value
 }
-set planned_die [config_value DIE_AREA]
-set planned_core [config_value CORE_AREA]
+set planned_die [config_value DIE_AREA 4]
+set planned_core [config_value CORE_AREA 4]
+set planned_utilization [config_value LLRF_UTILIZATION 1]
+set die_area_max [config_value LLRF_DIE_AREA_MAX 1]
+puts "check: outline of $::env(CHECK_OUTLINE)"
 
 # Utilization at the floorplan
-# The outline was sized at 56% for the frozen RTL. A later RTL that leaves
-# the band needs a new outline rather than a fuller or emptier core.
+# Each outline was sized for the frozen RTL at its own utilization. A later
+# RTL that leaves the band needs a new outline rather than a fuller or
+# emptier core.
 set floorplan [odb::dbDatabase_create]
 odb::read_db $floorplan $::env(CHECK_FLOORPLAN_DB)
 set block [[$floorplan getChip] getBlock]
@@ -52,7 +62,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
 set message [format "utilization at the floorplan %.2f%% (cells and macros %.0f um2, core %.0f um2)" $utilization $cell_area $core_area]
-if {abs($utilization - 56.0) <= 2.0} { pass $message } else { miss "$message, outside 54% to 58%" }
+set band [format "%.1f%% to %.1f%%" [expr {$planned_utilization - 2.0}] [expr {$planned_utilization + 2.0}]]
+if {abs($utilization - $planned_utilization) <= 2.0} { pass "$message, band $band" } else { miss "$message, outside $band" }
 odb::dbDatabase_destroy $floorplan
 
 # Placed database
@@ -71,7 +82,7 @@ foreach {name box planned} [list die $die $planned_die core $core $planned_core]
   if {$drawn eq $wanted} { pass $message } else { miss "$message, planned $planned" }
 }
 set message [format "die %.1f x %.1f um, %.0f um2" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] [expr {[$die dx] / $dbu * [$die dy] / $dbu}]]
-if {[$die dx] * [$die dy] / $dbu / $dbu <= 3083926.0} { pass $message } else { miss "$message, over the 3,083,926 um2 of the freeze" }
+if {[$die dx] * [$die dy] / $dbu / $dbu <= $die_area_max} { pass "$message, limit $die_area_max um2" } else { miss "$message, over $die_area_max um2" }
 
 # Macros by instance path
 set plan {
@@ -223,7 +234,7 @@ foreach {pattern path} {probe_* u_comb.u_error_hist.u_macro drive_* u_comb.u_out
   if {$above} { miss "$above $pattern pins above the south part of their edge" } else { pass "$pattern pins below $path" }
 }
 
-# Scan chains
+# Follow a net to its driver
 proc driver_of {net} {
   if {$net eq "NULL"} { return "" }
   foreach iterm [$net getITerms] {
@@ -231,6 +242,38 @@ proc driver_of {net} {
   }
   return ""
 }
+
+# Drive registers at their pins
+# Each drive port is followed back through at most two buffers to its
+# register, which must lie within 150 um of the pin.
+set far 0
+set traced 0
+foreach bterm [$block getBTerms] {
+  if {![string match drive_* [$bterm getName]]} continue
+  set driver [driver_of [$bterm getNet]]
+  for {set step 0} {$step < 2 && $driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {incr step} {
+    set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+  }
+  if {$driver eq "" || ![string match sg13g2_sdf* [[[$driver getInst] getMaster] getName]]} {
+    miss "port [$bterm getName] is not driven by a register through buffers"
+    continue
+  }
+  set register [[$driver getInst] getBBox]
+  set pin ""
+  foreach bpin [$bterm getBPins] { set pin [$bpin getBBox] }
+  if {$pin eq ""} continue
+  set distance [expr {(abs(([$register xMin] + [$register xMax] - [$pin xMin] - [$pin xMax]) / 2) \
+    + abs(([$register yMin] + [$register yMax] - [$pin yMin] - [$pin yMax]) / 2)) / $dbu}]
+  incr traced
+  if {$distance > 150.0} {
+    miss [format "register of port %s %.0f um from its pin" [$bterm getName] $distance]
+    incr far
+  }
+}
+if {!$far && $traced} { pass "$traced drive registers within 150 um of their pins" }
+if {!$traced} { miss "no drive register traced" }
+
+# Scan chains
 set scan_flops 0
 foreach inst $cells {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops }

@@ -1,0 +1,5 @@
+# Verona-LLRF global placement hook
+
+# Place the output stage, then stitch the chains
+source $::env(LLRF_ROOT)/flow/output_stage.tcl
+source $::env(LLRF_ROOT)/flow/scan.tcl

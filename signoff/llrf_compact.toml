@@ -1,0 +1,22 @@
+# Verona-LLRF sign-off configuration, compact outline
+include = ["signoff/llrf.limits.toml", "signoff/llrf.common.toml", "signoff/llrf_compact.power.toml"]
+name = "llrf-compact"
+design = "design.json"
+patience = 4
+
+# Flow results
+# OUTLINE=compact builds into build/compact.
+[vars]
+results = "build/compact/flow/results/ihp-sg13g2/llrf/base"
+stage = "7_eco"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/$stage.odb"
+gds = "$results/$stage.gds"
+
+# Area recovery
+# The compact outline must come in 8% under the die of release 1.0.
+[[goal]]
+figure = "die_area_um2"
+max = 2837000
