@@ -148,8 +148,8 @@ check-floorplan:
 	CHECK_DB=$(RESULTS)/3_place.odb CHECK_FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb \
 	  CHECK_CONFIG=flow/config.mk CHECK_OUTLINE=$(OUTLINE_FILE) $(OPENROAD) scripts/check_floorplan.tcl
 
-# Prove that the check fails on a macro turned the wrong way and on an
-# outline that differs from the settings
+# Prove that the check fails on a macro turned the wrong way, on an outline
+# that differs from the settings and on a drive register away from its pin
 check-floorplan-fault:
 	@mkdir -p $(WORK)/fault
 	@printf '%s\n' \
@@ -178,6 +178,26 @@ check-floorplan-fault:
 	  echo "check-floorplan-fault: the check passed a die off its planned outline"; exit 1; \
 	else \
 	  echo "check-floorplan-fault: the check failed on the outline as it must"; \
+	fi
+	@printf '%s\n' \
+	  'read_db $$::env(FAULT_INPUT)' \
+	  'set driver [[[[ord::get_db_block] findBTerm drive_valid] getNet] getFirstOutput]' \
+	  'while {![string match sg13g2_sdf* [[[$$driver getInst] getMaster] getName]]} { set driver [[[[$$driver getInst] findITerm A] getNet] getFirstOutput] }' \
+	  'set inst [$$driver getInst]' \
+	  'set location [$$inst getLocation]' \
+	  '$$inst setPlacementStatus PLACED' \
+	  '$$inst setLocation [expr {[lindex $$location 0] - 300000}] [lindex $$location 1]' \
+	  'puts "fault: register of drive_valid moved 300 um west"' \
+	  'write_db $$::env(FAULT_OUTPUT)' > $(WORK)/fault/far_register.tcl
+	@FAULT_INPUT=$(RESULTS)/3_place.odb FAULT_OUTPUT=$(WORK)/fault/far_register.odb \
+	  $(OPENROAD) $(WORK)/fault/far_register.tcl
+	@if CHECK_DB=$(WORK)/fault/far_register.odb CHECK_FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb \
+	  CHECK_CONFIG=flow/config.mk CHECK_OUTLINE=$(OUTLINE_FILE) $(OPENROAD) scripts/check_floorplan.tcl > $(WORK)/fault/far_register.log; then \
+	  echo "check-floorplan-fault: the check passed a drive register far from its pin"; exit 1; \
+	elif grep -q "MISS register of port drive_valid" $(WORK)/fault/far_register.log; then \
+	  echo "check-floorplan-fault: the check failed on the drive register as it must"; \
+	else \
+	  echo "check-floorplan-fault: the check failed for another reason"; cat $(WORK)/fault/far_register.log; exit 1; \
 	fi
 
 # Flow through detailed placement, as in CI

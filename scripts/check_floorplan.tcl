@@ -244,14 +244,14 @@ proc driver_of {net} {
 }
 
 # Drive registers at their pins
-# Each drive port is followed back through at most two buffers to its
-# register, which must lie within 150 um of the pin.
+# Each drive port is followed back through at most four buffers and hold
+# delay cells to its register, which must lie within 150 um of the pin.
 set far 0
 set traced 0
 foreach bterm [$block getBTerms] {
   if {![string match drive_* [$bterm getName]]} continue
   set driver [driver_of [$bterm getNet]]
-  for {set step 0} {$step < 2 && $driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {incr step} {
+  for {set step 0} {$step < 4 && $driver ne "" && [regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {incr step} {
     set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
   }
   if {$driver eq "" || ![string match sg13g2_sdf* [[[$driver getInst] getMaster] getName]]} {
