@@ -51,6 +51,44 @@ set_global_routing_layer_adjustment Metal5 0.15
 remove_fillers
 global_route -start_incremental
 
+# Buffer clock sinks at the end of long leaf wires
+# Placement can pull registers away from the leaf buffer that the tree gave
+# them. In run r13 nine capture registers beside the fixed drive registers
+# saw 171 ps of clock slew at the typical corner, over the 150 ps target.
+# Each net's slow sinks get a buffer of their own at their centre, ahead of
+# the setup and hold repairs, which then see the new arrivals.
+set clock_slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.150}]
+set slow_sinks [dict create]
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+  set pin [get_pins -quiet [$inst getName]/CLK]
+  if {$pin eq ""} continue
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $clock_slew_limit} continue
+  dict lappend slow_sinks [[$clock getNet] getName] $inst
+  puts [format "eco: %s/CLK at %.4f ns of clock slew" [$inst getName] $slew]
+}
+set count 0
+foreach net_name [dict keys $slow_sinks] {
+  set insts [dict get $slow_sinks $net_name]
+  set x 0.0
+  set y 0.0
+  set pins {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $insts]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $insts]}]
+    lappend pins [$inst getName]/CLK
+  }
+  insert_buffer -net $net_name -load_pins [get_pins $pins] -buffer_cell sg13g2_buf_8 \
+    -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
+    -buffer_name eco_clock_$count -net_name eco_clock_net_$count
+  puts "eco: [llength $insts] sinks of $net_name moved to eco_clock_$count"
+  incr count
+}
+puts "eco: $count clock buffers added"
+
 # Repair setup by resizing on the violating paths
 # Only sizing is allowed, so no cell is added to the critical paths. The
 # margin asks for the setup slack that the routed block has kept before
