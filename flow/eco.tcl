@@ -66,25 +66,35 @@ foreach inst [$block getInsts] {
   if {$pin eq ""} continue
   set slew [get_property $pin slew_max]
   if {$slew eq "" || $slew <= $clock_slew_limit} continue
-  dict lappend slow_sinks [[$clock getNet] getName] $inst
+  dict lappend slow_sinks [[$clock getNet] getName] [list $inst $pin]
   puts [format "eco: %s/CLK at %.4f ns of clock slew" [$inst getName] $slew]
 }
 set count 0
 foreach net_name [dict keys $slow_sinks] {
-  set insts [dict get $slow_sinks $net_name]
+  set sinks [dict get $slow_sinks $net_name]
   set x 0.0
   set y 0.0
   set pins {}
-  foreach inst $insts {
+  foreach sink $sinks {
+    lassign $sink inst pin
     set box [$inst getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $insts]}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $insts]}]
-    lappend pins [$inst getName]/CLK
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $sinks]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $sinks]}]
+    lappend pins $pin
   }
-  insert_buffer -net $net_name -load_pins [get_pins $pins] -buffer_cell sg13g2_buf_8 \
+  set inserted [insert_buffer -net $net_name -load_pins $pins -buffer_cell sg13g2_buf_8 \
     -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
-    -buffer_name eco_clock_$count -net_name eco_clock_net_$count
-  puts "eco: [llength $insts] sinks of $net_name moved to eco_clock_$count"
+    -buffer_name eco_clock_$count -net_name eco_clock_net_$count]
+  set buffer [$block findInst [get_full_name $inserted]]
+  if {$buffer eq "NULL"} {
+    error "eco: no clock buffer was inserted on $net_name"
+  }
+  foreach sink $sinks {
+    if {[[[lindex $sink 0] findITerm CLK] getNet] ne [[$buffer findITerm X] getNet]} {
+      error "eco: [[lindex $sink 0] getName] is not driven by [$buffer getName]"
+    }
+  }
+  puts "eco: [llength $sinks] sinks of $net_name moved to [$buffer getName]"
   incr count
 }
 puts "eco: $count clock buffers added"
