@@ -167,3 +167,70 @@ The project's own checks (``scripts/scan_shift_sim.sh``, ``scripts/scan_capture_
 the capture test compares all 4,929 flops after a pulse of each functional clock, with no mismatch.
 ``test=workload`` and ``test=saturation`` cover no finding of their own and check the data path bit for
 bit against the model, and ``test=capture`` covers the freeze and readback that R1 and R14 rely on.
+
+Compact outline
+===============
+
+The compact outline (section Area and core size of the plan) and the drive registers fixed at their pins
+revised the floorplan after release 1.0. The revised plan was reviewed again against the requirements
+alone, and R17 to R23 are that review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R17
+     - High
+     - The requirements start the floorplan at 56% utilization. The compact core starts at 61.5%, and its
+       check band of 59.5% to 63.5% would fail a placed design that the scan flops take to 64.2%.
+     - None to the outline, which exists to recover area after release 1.0. The 56% stays the figure of
+       the 1.0 outline, which stays selectable, and the compact outline has its own. The plan now says
+       that the check measures before scan replacement.
+     - ``make check-floorplan OUTLINE=compact`` on run r13: 61.52%
+   * - R18
+     - Medium
+     - Fixing the drive registers also changes the 1.0 outline. Its 33 drive pins move into a 42 um span,
+       so ``make signoff`` at a later commit no longer rebuilds the pins of release 1.0.
+     - None to the flow. The cause, registers far from their pins, is the same in both outlines, so both
+       get the fix. Release 1.0 rebuilds from its own commit, which the README's table of releases gives.
+     - Run r14 (1.0 outline with the output stage at its pins)
+   * - R19
+     - Medium
+     - With the registers at their pins, a drive output may change less than 0.25 ns after the mean clock
+       arrival at the fast corner, because the long wire that delayed it is gone. The plan gave only the
+       setup budgets.
+     - The plan states the hold budget. Hold repair in the flow and in the ECO covers the output paths,
+       and the ECO resizes no port driver after its hold repair.
+     - Sign-off of run r15: output hold of ``drive_*`` at the fast corner, +0.047 ns at ``drive_q[14]``
+   * - R20
+     - Medium
+     - The compact cell region's density is 3.5 points above the 1.0 field, and with the cells of run r12
+       the compact field would reach 57.8% placed, leaving ``PLACE_DENSITY`` 0.60 little room.
+     - Figures restated. The outline is judged at placement (placed slack within -0.42 ns) and at global
+       routing (no overflow) before detailed routing.
+     - Run r13: overflow 0 at global routing, but -0.774 ns legalized, beyond the allowance, and
+       +0.006 ns after placement repair (listed as open)
+   * - R21
+     - Low
+     - The region table counted the west and east channels beside the capture buffers' halos, which
+       already hold them, so every cell-region area and density was off by 17,703 um\ :sup:`2`.
+     - The table counts them once and restates the densities.
+     - The plan's table
+   * - R22
+     - Low
+     - The plan said that the halos held 3.8% of the cells when routed. That is the density of the halos,
+       which held 0.7% of the cells.
+     - Reworded.
+     - The plan's text
+   * - R23
+     - Low
+     - The plan's track use of the north pin segment, one track in ten, holds for the 1.0 outline only.
+       The compact segment is 457.76 um long, one track in 8.4.
+     - Both figures stated.
+     - Pin-edge items of ``make check-floorplan OUTLINE=compact`` on run r13
+

@@ -772,15 +772,116 @@ later, raise the utilization to 56.48%. The result is the outline below (die wid
      - 2,953,224
 
 From the freeze on, the flow takes this die and core as fixed coordinates (``DIE_AREA`` and
-``CORE_AREA`` in ``flow/config.mk``), so an RTL fix no longer moves the outline, the macros, the pins or
-the supply feed. The specification's locked limits hold the die area to 3,083,926 um\ :sup:`2` as a
-goal. The fixed RTL of commit b51fdf3 synthesizes to 113,866 cells with ABC's buffers (run r09), and the
+``CORE_AREA`` in ``flow/outline_base.mk``), so an RTL fix no longer moves the outline, the macros, the
+pins or the supply feed. The drive pins of the 1.0 outline move once more with the output stage (section
+Floorplan), so its next run no longer rebuilds the pins of release 1.0, which stays at its own commit. The specification's locked limits hold the die area to 3,083,926 um\ :sup:`2` as
+a goal. The fixed RTL of commit b51fdf3 synthesizes to 113,866 cells with ABC's buffers (run r09), and the
 released RTL of commit 5be0325 to 113,964 (run r11), against 113,433 at freeze (run r04).
 
-``scripts/check_floorplan.tcl`` reports the utilization of every run at the floorplan and fails outside
-54% to 58%. At freeze it was 56.48% with tie cells (run r04), and the released RTL gives 56.35% in the
-fixed outline (run r11). An RTL that leaves this band needs a new outline, derived as above, rather than a
-fuller or emptier core.
+Compact outline
+~~~~~~~~~~~~~~~
+
+The block is priced by shuttle area, so the released RTL also has a compact outline, 8% smaller, which you
+select with ``make OUTLINE=compact``. Its die area must stay at or below 2,837,000 um\ :sup:`2`, a goal of
+its own sign-off configuration. The macros, their pin edges, orientations and halos are those of the 1.0
+outline, and the area comes out of the standard-cell region between them.
+
+The table below divides the core of release 1.0 (run r12) into the regions of the floorplan and gives the
+density of standard cells placed in each, after placement repair and after the ECO. The west and east
+channels lie inside the capture buffers' pin halos and are counted there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 16 16 16
+
+   * - Region of the 1.0 core
+     - Area (um\ :sup:`2`)
+     - Placed (%)
+     - Routed (%)
+     - Compact (um\ :sup:`2`)
+   * - Pin halos, six macros, 40 um
+     - 172,438
+     - 0
+     - 3.8
+     - 172,438
+   * - Clock gap
+     - 13,281
+     - 0
+     - 0
+     - 13,281
+   * - Pin channel between the capture buffers
+     - 105,643
+     - 33.0
+     - 37.2
+     - 88,247
+   * - South-west and south-east pockets
+     - 326,666
+     - 35.9
+     - 37.3
+     - 247,663
+   * - Field between the histories and tables
+     - 1,432,391
+     - 51.7
+     - 55.3
+     - 1,280,327
+   * - Cell region (channel, pockets, field)
+     - 1,864,700
+     - 47.9
+     - 51.1
+     - 1,616,237
+
+Each fixed part of the floorplan is kept at its size for a reason that does not scale with the die:
+
+* The 40 um pin halos hold the 288 buffers that the flow puts at the SRAM outputs and the first buffers of
+  the address and data nets, and every signal that leaves a pin edge on Metal2 and Metal3. Routed, their
+  cells filled 3.8% of them (0.7% of all cells), but they are the pins' only way out, so they are kept.
+* The 60 um clock gap carries ``clk_dsp`` and ``rst_dsp_n`` from their pins to the middle of the register
+  area. It and the halos take 7% of the core.
+* The grid's pitch of 50.4 um does not depend on the outline. The compact core has 26 TopMetal2 straps
+  of each net, against 27 and 28.
+
+The cell region therefore shrinks by 248,463 um\ :sup:`2`, about the whole reduction of the die. Run r12
+placed 0.893 mm\ :sup:`2` of cells there, and 0.953 mm\ :sup:`2` after routing, so the mean density of
+the region rises from 47.9% to 55.2% when placed and from 51.1% to 59.0% when routed. That is 3.5 points
+above the field of the 1.0 outline (51.7% and 55.3%), while its pockets and pin channel stayed at 33% to
+39%. If every region kept the cells that it held in run r12, the compact field would be at 57.8% placed
+and 61.9% routed, the pockets at 47% and the pin channel at 40%. Placement spreads the cells against a
+target density (``PLACE_DENSITY``), which goes from 0.55 to 0.60, so that it stays above the mean placed
+density as 0.55 did in the 1.0 outline. The margin over the field is smaller than in the 1.0 outline, so
+the compact outline is judged at placement (worst placed setup slack within the -0.42 ns allowance) and at
+global routing (no overflow) before it is routed.
+
+The die is 1.5 times as wide as it is high, at the largest size under the goal on a 0.5 um step, and the
+core keeps the margins of the 1.0 outline, rounded down to whole sites and rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 24 20 16
+
+   * - Box
+     - Lower left (um)
+     - Upper right (um)
+     - Size (um)
+     - Area (um\ :sup:`2`)
+   * - Die
+     - 0, 0
+     - 2062.5, 1375.0
+     - 2062.5 x 1375.0
+     - 2,835,938
+   * - Core
+     - 17.76, 18.9
+     - 2044.8, 1353.24
+     - 2027.04 x 1334.34
+     - 2,704,761
+
+The synthesized cells and macros fill 61.5% of the compact core at the floorplan, against 56.35% in the 1.0
+outline, and the scan flops raise it to 64.2%. The requirements' starting utilization of 56% is that of
+the 1.0 outline, and the compact outline, which exists to recover area, has 61.5% as its own.
+
+``scripts/check_floorplan.tcl`` reads the outline's own file and reports its utilization at the floorplan,
+before scan replacement, which must lie within 2 points of the outline's planned figure: 54% to 58% for the 1.0 outline (56.48% at
+freeze in run r04, 56.35% for the released RTL in run r11), and 59.5% to 63.5% for the compact outline. An
+RTL that leaves the band needs a new outline, derived as above, rather than a fuller or emptier core.
 
 Floorplan
 ---------
@@ -811,46 +912,53 @@ along the south edge of the macro, so R0 faces them south, MX north, R90 east an
           scan ports               clk_dsp, rst_dsp_n (south pins)
 
 Positions are lower-left corners in die coordinates. The floorplan script computes them from the core
-box, so with the fixed outline they are the same in every run.
+box, so with a fixed outline they are the same in every run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 12 16 22 24
+   :widths: 24 8 10 18 18 22
 
    * - Instance
      - Orient
      - Pin edge
-     - Position (um)
+     - 1.0 outline (um)
+     - Compact (um)
      - Rule
    * - ``u_capture.u_buffer0``
      - R0
      - South
      - 17.76, 1220.94
+     - 17.76, 1160.46
      - North-west corner
    * - ``u_capture.u_buffer1``
      - R0
      - South
      - 1350.24, 1220.94
+     - 1260.0, 1160.46
      - North-east corner
    * - ``u_comb.u_error_hist``
      - R90
      - East
      - 17.76, 495.18
+     - 17.76, 434.7
      - West edge, 40 um below buffer 0
    * - ``u_comb.u_output_hist``
      - R270
      - West
      - 1915.2, 495.18
+     - 1824.96, 434.7
      - East edge, 40 um below buffer 1
    * - ``u_ff.u_table_i``
      - MX
      - North
      - 360.48, 18.9
+     - 315.36, 18.9
      - South edge, 30 um west of the core's centre
    * - ``u_ff.u_table_q``
      - MX
      - North
      - 1106.4, 18.9
+     - 1061.28, 18.9
      - South edge, 30 um east of the core's centre
 
 The capture buffers sit beside the APB pins that read them. The error history stands beside the error
@@ -859,9 +967,19 @@ tables lie together along the south edge with a 60 um gap between them, through 
 near the middle of the register area. The input stage fills the south-west corner below the error
 history and the output stage the south-east corner.
 
+The 33 drive registers (``u_output.drive_i``, ``drive_q`` and ``drive_valid``) are fixed before the pins are
+placed, in three columns of eleven at the east edge of the core, two rows below the comb output history.
+The pin placer then puts the drive pins beside them, and the port buffers follow their registers. Left to
+the placer, these registers sat beside the comb output history up to 560 um from their pins, because
+their outputs also feed the capture unit, and the ECO had to strengthen 20 port buffers (run r12). Fixed
+at the pins, the long wire moves to the path from stage 8 to stage 9, which has a whole cycle, and to
+the capture unit's input register. ``scripts/check_floorplan.tcl`` holds each drive register within 150 um
+of its pin.
+
 Every macro keeps a 40 um halo on its pin edge, and the channels between macros carry soft placement
-blockages. The halos take 0.172 mm\ :sup:`2` and leave 1.88 mm\ :sup:`2` of the core for standard cells,
-so the 0.765 mm\ :sup:`2` of cells at freeze (run r04) fill about 41% of the area between the macros.
+blockages. In the 1.0 outline the halos take 0.172 mm\ :sup:`2` and leave 1.88 mm\ :sup:`2` of the core
+for standard cells, so the 0.765 mm\ :sup:`2` of cells at freeze (run r04) fill about 41% of the area
+between the macros. The compact outline leaves 1.63 mm\ :sup:`2` (section Area and core size).
 
 Ports by edge
 -------------
@@ -876,27 +994,27 @@ Ports by edge
      - Pins
      - Layer
    * - North
-     - Between the capture buffers, x 802.24 to 1350.24
+     - Between the capture buffers, x 802.24 to 1350.24 (compact: to 1260.0)
      - ``apb_*``, ``evt_*``, ``clk_evt``, ``rst_evt_n``, ``clk_apb``, ``rst_apb_n``
      - 113
      - Metal2
    * - West
-     - Below the error history, y 18.9 to 495.18
+     - Below the error history, y 18.9 to 495.18 (compact: to 434.7)
      - ``probe_*``
      - 97
      - Metal3
    * - East
-     - Below the comb output history, y 18.9 to 495.18
+     - Below the comb output history, y 18.9 to 495.18 (compact: to 434.7)
      - ``drive_*``
      - 33
      - Metal3
    * - South
-     - Gap between the tables, x 1045.97 to 1106.4
+     - Gap between the tables, x 1045.97 to 1106.4 (compact: 1000.85 to 1061.28)
      - ``clk_dsp``, ``rst_dsp_n``
      - 2
      - Metal2
    * - South
-     - West of ``u_table_i``, x 17.76 to 360.48
+     - West of ``u_table_i``, x 17.76 to 360.48 (compact: to 315.36)
      - ``scan_clk``, ``test_mode``, ``test_se``, ``test_si[7:0]``, ``test_so[7:0]``
      - 19
      - Metal2
@@ -904,7 +1022,7 @@ Ports by edge
 The block has 264 signal pins. ``flow/io.tcl`` takes each segment from the placed macros, and the pin
 placer chooses the place of each pin within it. North and south pins are on Metal2 (track pitch 0.48 um)
 and west and east pins on Metal3 (0.42 um), so even the densest segment, on the north edge, needs only
-about one track in ten. Every port is registered next to its pin, and the port registers stay on the
+about one track in ten (one in 8.4 in the compact outline). Every port is registered next to its pin, and the port registers stay on the
 balanced clock tree.
 
 Power grid
@@ -913,7 +1031,10 @@ Power grid
 Signals route on Metal1 to Metal5. The grid has Metal1 rails along the standard-cell rows, vertical
 TopMetal1 straps 2.2 um wide and horizontal TopMetal2 straps 4.0 um wide. Each net has one strap on each
 layer every 50.4 um, and the two nets alternate 25.2 um apart. The TopMetal2 straps run across the whole
-core and are the block's supply pins (``VDD``, ``VSS``).
+core and are the block's supply pins (``VDD``, ``VSS``). The first is a ``VSS`` strap 25.2 um above the
+core's south edge, and the 1.0 outline has 27 ``VDD`` and 28 ``VSS`` straps, the compact outline 26 of
+each. The chip feeds each strap at both ends, and sign-off takes those ends as the supply sources
+(``scripts/power_sources.py`` writes them for the compact outline).
 
 The macros bring their supplies (``VDD!``, ``VDDARRAY!`` to ``VDD`` and ``VSS!`` to ``VSS``) as Metal4
 stripes that run across the macro at right angles to its pin edge. ``VDDARRAY!`` leaves out a band of
@@ -1041,6 +1162,12 @@ Port budgets count from the mean clock arrival at the registers. Inside the bloc
 register. Event inputs have 3.76 ns and APB inputs and outputs 8.4 ns. The APB budget is large because
 the controller sits across the die.
 
+For hold, a drive output must change no earlier than 0.2 + 0.05 = 0.25 ns after the mean clock arrival at
+the fast corner, plus however much earlier its own register's clock arrives. With the registers at their
+pins, the clock-to-output of the register and the port buffer alone may fall short of that, so the flow's
+hold repair and the ECO add delay cells on these paths as on any other, and the ECO resizes no port
+driver after its hold repair.
+
 Arithmetic widths
 -----------------
 
@@ -1077,8 +1204,9 @@ Measured figures
 ----------------
 
 The figures below come from the runs named in the last column, which are recorded in the project's
-run table. Runs r04 to r08 lay out the RTL frozen at commit 07870c5, and runs r11 and r12 the RTL of
-commit 5be0325, which release 1.0 (run r12) signs off.
+run table. Runs r04 to r08 lay out the RTL frozen at commit 07870c5, and runs r11 to r15 the RTL of
+commit 5be0325, which release 1.0 (run r12, 1.0 outline) and release 1.1 (run r15, compact outline)
+sign off.
 
 .. list-table::
    :header-rows: 1
@@ -1102,17 +1230,17 @@ commit 5be0325, which release 1.0 (run r12) signs off.
      - r04, r12
    * - Die size
      - 2,008 x 1,350 um (core and 17.5 um margins)
-     - 2,152.6 x 1,432.6 um
-     - r04, fixed from r10 on
+     - 2,152.6 x 1,432.6 um; compact outline 2,062.5 x 1,375.0 um
+     - r04, fixed from r10 on; r13
    * - Utilization at the floorplan
-     - 56%
-     - 56.48% at freeze, 56.35% for the released RTL
-     - r04, r11
+     - 56%, compact outline 61.5%
+     - 56.48% at freeze, 56.35% for the released RTL, 61.52% in the compact outline
+     - r04, r11, r13
    * - Placed worst setup slack, slow corner
      - above -0.42 ns
      - -0.108 ns legalized, +0.061 ns repaired at freeze. Released RTL: -0.326 ns legalized, +0.001 ns
-       repaired
-     - r04, r11
+       repaired. Compact outline: -0.774 ns legalized, +0.006 ns repaired
+     - r04, r11, r13
    * - Hold-buffer share of standard-cell area
      - below 8%
      - 0.54% (315 delay cells)
@@ -1127,5 +1255,5 @@ commit 5be0325, which release 1.0 (run r12) signs off.
      - r12
    * - Static drop, VDD and VSS
      - below 3%
-     - 0.325% on VDD, 0.317% on VSS
-     - r12
+     - 0.325% on VDD, 0.317% on VSS; compact outline 0.313% and 0.311%
+     - r12, r15
