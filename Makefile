@@ -4,10 +4,10 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 
 # Outline
-# OUTLINE=base builds the outline of release 1.0 in build/, and
-# OUTLINE=compact the compact outline in build/compact/, each with its own
-# flow settings and sign-off configuration.
-OUTLINE ?= base
+# OUTLINE=compact builds the compact outline of release 1.1 in
+# build/compact/, and OUTLINE=base the outline of release 1.0 in build/,
+# each with its own flow settings and sign-off configuration.
+OUTLINE ?= compact
 ifeq ($(filter base compact,$(OUTLINE)),)
 $(error OUTLINE is base or compact, not $(OUTLINE))
 endif

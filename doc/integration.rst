@@ -3,15 +3,17 @@ Verona-LLRF integration
 =========================
 
 Verona-LLRF is delivered as one flat hard block, ``llrf``, in IHP SG13G2. It contains 56,285 logic cells,
-4,929 flops (run r12) and six SRAM macros, and it runs its data path at 120 MHz on ``clk_dsp``. The
+4,929 flops (run r15) and six SRAM macros, and it runs its data path at 120 MHz on ``clk_dsp``. The
 chip places one block per RF station, between the IQ detector on the west side and the klystron DAC
 interface on the east side, with the system controller's APB4 and the timing receiver on the north
 side. This guide tells you what the block needs from the chip and what it leaves to the chip. What the
 block does at its ports is specified in the Verona-LLRF interface, and its internals in the Verona-LLRF
 design and plan.
 
-Figures in this guide name the run that measured them. Run r12 is release 1.0, the database that the
-views come from.
+Figures in this guide name the run that measured them. Run r15 is release 1.1, the database that the
+views come from. It lays out the RTL of release 1.0 in a compact outline, which the Makefile builds with
+``OUTLINE=compact``. The outline of release 1.0 stays selectable with ``OUTLINE=base``, and its figures
+are those of release 1.0 (run r12, commit c17782e), as given in the run record r12 release 1.0.
 
 Outline
 =======
@@ -30,14 +32,14 @@ and supply straps do not move between runs.
      - Area (um\ :sup:`2`)
    * - Die
      - 0, 0
-     - 2152.625, 1432.635
-     - 2152.625 x 1432.635
-     - 3,083,926
+     - 2062.5, 1375.0
+     - 2062.5 x 1375.0
+     - 2,835,938
    * - Core
      - 17.76, 18.9
-     - 2135.04, 1413.72
-     - 2117.28 x 1394.82
-     - 2,953,224
+     - 2044.8, 1353.24
+     - 2027.04 x 1334.34
+     - 2,704,761
 
 Signals use Metal1 to Metal5, and the supply grid uses Metal5, TopMetal1 and TopMetal2. The LEF abstract
 obstructs Metal1 to Metal5 and TopMetal1 over the whole outline, so you can't route chip wires across
@@ -50,7 +52,8 @@ Pins
 Every signal pin lies on the die edge, as a rectangle of 0.2 x 0.72 um on Metal2 (north and south) or
 0.72 x 0.2 um on Metal3 (west and east). The segments are fixed by the macro positions. Within a segment
 the pin placer chooses each pin's place, so take the exact places from the LEF abstract of the drop. The
-spans below are the pin centres of the r12 database.
+drive pins follow their registers, which the flow fixes at the east core edge before the pins are placed.
+The spans below are the pin centres of the r15 database.
 
 .. list-table::
    :header-rows: 1
@@ -61,53 +64,53 @@ spans below are the pin centres of the r12 database.
      - Ports
      - Pins
      - Segment (um)
-     - Pins in run r12 (um)
+     - Pins in run r15 (um)
    * - North
      - Metal2
      - ``apb_paddr[15:0]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[31:0]``,
        ``apb_pstrb[3:0]``, ``apb_pprot[2:0]``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``,
        ``evt_strobe``, ``evt_code[15:0]``, ``clk_evt``, ``rst_evt_n``, ``clk_apb``, ``rst_apb_n``
      - 113
-     - x 802.24 to 1350.24
-     - x 803.04 to 1350.24
+     - x 802.24 to 1260.0
+     - x 803.04 to 1260.0
    * - West
      - Metal3
      - ``probe_valid``, ``probe_cav1_i[15:0]``, ``probe_cav1_q[15:0]``, ``probe_cav2_i[15:0]``,
        ``probe_cav2_q[15:0]``, ``probe_kly_i[15:0]``, ``probe_kly_q[15:0]``
      - 97
-     - y 18.9 to 495.18
-     - y 414.54 to 495.18
+     - y 18.9 to 434.7
+     - y 354.06 to 434.7
    * - East
      - Metal3
      - ``drive_valid``, ``drive_i[15:0]``, ``drive_q[15:0]``
      - 33
-     - y 18.9 to 495.18
-     - y 467.46 to 494.34
+     - y 18.9 to 434.7
+     - y 365.82 to 428.82
    * - South
      - Metal2
      - ``clk_dsp``, ``rst_dsp_n``
      - 2
-     - x 1045.97 to 1106.4
-     - x 1046.88 to 1047.84
+     - x 1000.85 to 1061.28
+     - x 1001.76 to 1002.72
    * - South
      - Metal2
      - ``scan_clk``, ``test_mode``, ``test_se``, ``test_si[7:0]``, ``test_so[7:0]``
      - 19
-     - x 17.76 to 360.48
-     - x 18.72 to 359.52
+     - x 17.76 to 315.36
+     - x 18.72 to 314.4
 
-In the r12 database each input drives one cell, mostly a ``sg13g2_buf_1``, besides any antenna diode.
-The functional clocks drive their root multiplexer (``sg13g2_mux2_2``), ``scan_clk`` drives a
-``sg13g2_buf_16``, and ``test_si[0]`` a delay cell (``sg13g2_dlygate4sd3_1``). ``apb_paddr[1:0]`` and
-``apb_pprot[2:0]`` are accepted and not read, so they have no load. Outputs are driven by a
-``sg13g2_buf_1`` (54 ports) or a ``sg13g2_buf_4`` (20 ``drive_*`` ports, which the ECO strengthened for
-their long nets), and ``drive_valid`` by a ``sg13g2_buf_8``.
+In the r15 database each input drives one cell, a ``sg13g2_buf_1`` except on the clocks, besides any
+antenna diode. The functional clocks drive their root multiplexer (``sg13g2_mux2_2``), and ``scan_clk``
+drives a ``sg13g2_buf_16``. ``apb_paddr[1:0]`` and ``apb_pprot[2:0]`` are accepted and not read, so they
+have no load. Every output, ``drive_valid`` included, is driven by a ``sg13g2_buf_1``. The drive
+registers and their port buffers sit next to the pins, so no ``drive_*`` port net is longer than
+119 um, and the ECO left their drivers as placed.
 
 Supplies
 ========
 
 The block's supply pins are its horizontal TopMetal2 straps, 4.0 um wide, which run across the core
-from x 17.76 to 2135.04 um. Each net has one strap every 50.4 um, and the two nets alternate 25.2 um
+from x 17.76 to 2044.8 um. Each net has one strap every 50.4 um, and the two nets alternate 25.2 um
 apart. The y values below are strap centres.
 
 .. list-table::
@@ -120,26 +123,24 @@ apart. The y values below are strap centres.
      - Highest (um)
      - Pitch (um)
    * - ``VDD``
-     - 27
+     - 26
      - 69.3
-     - 1379.7
+     - 1329.3
      - 50.4
    * - ``VSS``
-     - 28
+     - 26
      - 44.1
-     - 1404.9
+     - 1304.1
      - 50.4
 
 You must feed each strap at both ends, at the west and the east core edge, because sign-off's static
-IR analysis assumes this. It takes each strap as fed over x 18 to 22 um and 2108 to 2112 um and
-not along its length. Note that the top ``VSS`` strap (y 1404.9 um) is not among the analysis' sources,
-so feeding it too can only lower the drop. The cells get no supply from the chip except through these
-straps.
+IR analysis assumes this. It takes every one of the 52 straps as fed over x 18 to 22 um and 2040.56 to
+2044.56 um and not along its length. The cells get no supply from the chip except through these straps.
 
 The specification allows a static drop of 3% per rail. The drops of the chip's grid and of the block
 add, so the limit is shared between them. The block's own share, from the strap ends to the worst cell,
-is given below for 120.4 mW on the bench's workload at the typical corner (1.20 V), about 100 mA per
-rail, as measured in run r12.
+is given below for 120.5 mW on the bench's workload at the typical corner (1.20 V), about 100 mA per
+rail, as measured in run r15.
 
 .. list-table::
    :header-rows: 1
@@ -150,23 +151,25 @@ rail, as measured in run r12.
      - Share of 1.2 V
      - Left for the chip within 3%
    * - ``VDD``
-     - 3.9 mV
-     - 0.325%
-     - 2.68%
+     - 3.75 mV
+     - 0.313%
+     - 2.69%
    * - ``VSS``
-     - 3.8 mV
-     - 0.317%
-     - 2.68%
+     - 3.73 mV
+     - 0.311%
+     - 2.69%
 
 Clocks
 ======
 
 Each functional clock enters at its pin and passes a test multiplexer (``u_clk_dsp_mux``,
-``u_clk_evt_mux``, ``u_clk_apb_mux``), which is placed beside the pin. The block's own clock tree starts
-at the multiplexer output. ``scan_clk`` reaches all three multiplexers and runs only in scan test.
+``u_clk_evt_mux``, ``u_clk_apb_mux``). The block's own clock tree starts at the multiplexer output.
+``scan_clk`` reaches all three multiplexers and runs only in scan test. The wire from the pin to its
+multiplexer is 89 um long on ``clk_evt``, 475 um on ``clk_apb`` and 682 um on ``clk_dsp`` (run r15), and
+the arrivals below include it.
 
 The table gives the mean arrival at the block's registers after the clock pin in the func mode, from
-sign-off's clock check of run r12. The mean is the reference edge of the port budgets.
+sign-off's clock check of run r15. The mean is the reference edge of the port budgets.
 
 .. list-table::
    :header-rows: 1
@@ -180,32 +183,32 @@ sign-off's clock check of run r12. The mean is the reference edge of the port bu
      - Typical mean (ns)
      - Fast mean (ns)
    * - ``clk_dsp``
-     - South, x 1047.84 um
+     - South, x 1002.72 um
      - 8.333
      - 4,442
-     - 2.288
-     - 1.460
-     - 1.001
+     - 2.315
+     - 1.478
+     - 1.015
    * - ``clk_evt``
-     - North, x 1034.40 um
+     - North, x 868.32 um
      - 8.0
      - 29
-     - 0.545
-     - 0.342
-     - 0.227
+     - 0.518
+     - 0.325
+     - 0.216
    * - ``clk_apb``
-     - North, x 1036.32 um
+     - North, x 865.44 um
      - 20.0
      - 458
-     - 1.126
-     - 0.708
-     - 0.472
+     - 1.074
+     - 0.674
+     - 0.448
 
 The ``clk_dsp`` count leaves out the ten scheduled SRAM clock pins. The skew schedule check, which takes
-the midpoint of early and late arrival, reads a ``clk_dsp`` insertion delay of 2.320 ns and a skew of
-0.227 ns among the unscheduled registers (run r12), against the specification's 2.7 ns and 0.6 ns. The
-port registers lie within 0.149 ns (``clk_dsp``), 0.006 ns (``clk_evt``) and 0.125 ns (``clk_apb``) of
-their clock's mean at the slow corner (run r12).
+the midpoint of early and late arrival, reads a ``clk_dsp`` insertion delay of 2.363 ns and a skew of
+0.246 ns among the unscheduled registers (run r15), against the specification's 2.7 ns and 0.6 ns. The
+port registers lie within 0.046 ns (``clk_dsp``), 0.005 ns (``clk_evt``) and 0.121 ns (``clk_apb``) of
+their clock's mean at the slow corner (run r15).
 
 Balance each clock so that the block's registers and the chip registers that talk to them are clocked
 together. Your clock tree must therefore reach the block's clock pin earlier than those chip registers
@@ -228,22 +231,22 @@ mean ``clk_dsp`` arrival at the unscheduled registers.
    * - Offset
      - Clock pins
      - Plan
-     - Routed (run r12)
+     - Routed (run r15)
    * - S1
      - ``A_CLK`` and ``B_CLK`` of the four two-port macros
      - -0.8 ns
-     - -0.829 to -0.839 ns
+     - -0.830 to -0.839 ns
    * - S2
      - ``A_CLK`` of the two capture buffers
      - -0.8 ns
-     - -0.795 and -0.806 ns
+     - -0.806 and -0.819 ns
 
 The schedule never reaches the boundary. No SRAM pin connects to a port, no register group carries an
-offset, and each port is registered next to its pin on the balanced tree. The chip therefore sees one
-balanced arrival per clock, and the offsets need nothing from you. The offsets are tuned on the routed
-tree, where both the comb and the feedforward loop net to 0.000 ns (run r12), so the block's clock tree
-must stay as delivered. The schedule (``constraints/skew_schedule.csv``) comes with the routed arrivals
-that ``make check-schedule`` read, as a record.
+offset, and every port register is on the balanced tree. The chip therefore sees one balanced arrival
+per clock, and the offsets need nothing from you. The offsets are tuned on the routed tree, where both
+the comb and the feedforward loop net to 0.000 ns (run r15), so the block's clock tree must stay as
+delivered. The schedule (``constraints/skew_schedule.csv``) comes with the routed arrivals that
+``make check-schedule`` read, as a record.
 
 Port budgets
 ============
@@ -330,7 +333,7 @@ In functional use you tie ``test_mode`` and ``test_se`` low. ``test_so`` is then
 with ``test_mode`` at the end of each chain.
 
 Scan is full scan with eight chains, each inside one clock tree. ``scan_clk`` runs at 25 MHz. The
-lengths below are those of the r12 database, as the floorplan check traced them.
+lengths below are those of the r15 database, as the floorplan check traced them.
 
 .. list-table::
    :header-rows: 1
@@ -399,21 +402,21 @@ The block leaves these checks and layers to the chip:
 
 * Fill and density. The block has filler cells in its rows, but no metal or active fill is drawn, and
   the density rules were not run. Fill the block's area with the chip and run the density rules there.
-* The kit's extra DRC rules. Sign-off ran the kit's main rules (590 rules, 0 markers in run r12) and left
+* The kit's extra DRC rules. Sign-off ran the kit's main rules (590 rules, 0 markers in run r15) and left
   the extra rules out, as the kit's release does for designs of over 10,000 cells. Run them on the chip
   if your sign-off needs them.
 * Antenna across the boundary. The block's antenna check saw only the block's own wire to each input.
-  The flow's antenna repair placed a diode (``sg13g2_antennanp``) on 38 of the 189 input nets where that
-  wire needed it (run r12), and the other inputs have none. Check each net that crosses the boundary
+  The flow's antenna repair placed a diode (``sg13g2_antennanp``) on 40 of the 189 input nets where that
+  wire needed it (run r15), and the other inputs have none. Check each net that crosses the boundary
   with your wire included, and add diodes on the chip side where the ratio is broken.
 * The supply drop up to the strap ends, within your share of the limit.
 
 Views
 =====
 
-``make views`` builds the views of the drop into ``build/handoff/``, from the database and the sign-off
-output that the Makefile names. Release 1.0 takes them from the database of run r12, and its record in
-``runs/`` lists each file's sha256.
+``make views OUTLINE=compact`` builds the views of the drop into ``build/compact/handoff/``, from the
+routed database after the ECO and the sign-off output in ``build/signoff/llrf-compact/``. Release 1.1
+takes them from the database of run r15, and its record in ``runs/`` lists each file's sha256.
 
 .. list-table::
    :header-rows: 1
@@ -469,6 +472,11 @@ output that the Makefile names. Release 1.0 takes them from the database of run 
 The kit's SRAM layouts leave a few sub-cells empty (the corner, edge, tap and power cells of
 ``RM_IHPSG13_1P_BITKIT_16x2`` and ``RM_IHPSG13_2P_BITKIT_16x2``), and the stream keeps them empty, as the
 platform's own GDS step does.
+
+The Liberty models keep one clock-to-output table for early and late arrival. At the slow corner of
+release 1.1 this gives the early arrival of ``apb_prdata`` and ``apb_pslverr`` up to 11.3 ps later than the
+block does (run r15), so allow that much hold margin on those outputs when you time the chip with the
+slow model. At the typical and fast corners the models are within 10 ps of the block at every port.
 
 Check each file against the manifest when you take the drop. The run records in ``runs/`` belong to the
 drop and say which checks passed on the database that the views come from.

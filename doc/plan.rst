@@ -32,7 +32,7 @@ physical plan.
 Data flow
 =========
 
-A sample enters on ``probe_*`` at the west edge, is registered next to its pins, and moves east through
+A sample enters on ``probe_*`` at the west edge, is registered in stage 1, and moves east through
 one pipeline to ``drive_*`` at the east edge. The error stage forms the vector sum and the error, the PI
 stages turn it into the proportional and integral terms, and the sum stage adds the comb and feedforward
 terms. The output stages apply the polar correction and the drive limit.
@@ -1022,8 +1022,10 @@ Ports by edge
 The block has 264 signal pins. ``flow/io.tcl`` takes each segment from the placed macros, and the pin
 placer chooses the place of each pin within it. North and south pins are on Metal2 (track pitch 0.48 um)
 and west and east pins on Metal3 (0.42 um), so even the densest segment, on the north edge, needs only
-about one track in ten (one in 8.4 in the compact outline). Every port is registered next to its pin, and the port registers stay on the
-balanced clock tree.
+about one track in ten (one in 8.4 in the compact outline). Every port is registered, and the port registers stay on the balanced clock tree. The flow fixes the
+drive registers next to their pins and leaves the others to the placer. The stage 1 registers of the
+klystron input (``u_input.s1_kly_*``) follow their loads east and lie up to 1.92 mm from their pins (run
+r15, median of the probe registers 633 um), within the 4.33 ns that a probe input has.
 
 Power grid
 ----------

@@ -128,6 +128,33 @@ that gives the figure.
      - 0
      - 0 (main rules)
      - 959,466 (ECO, fill excluded)
+   * - r13
+     - 5f34ae6, compact outline
+     - ECO, GDS and sign-off, stopped on the clock check
+     - -0.774 legalized, +0.006 repaired, -0.013 global route
+     - 0.000 after the ECO's repair
+     - +0.032 (fast, before the ECO)
+     - 0
+     - 0 (main rules)
+     - not kept
+   * - r15
+     - r13's final database, ECO a7d6bc4, record 6e5b397
+     - ECO, GDS, sign-off and release sign-off
+     - +0.148
+     - 0.000
+     - +0.032 (shift, fast, input), +0.047 (output), +0.057 between registers
+     - 0
+     - 0 (main rules)
+     - 958,831 (ECO, fill excluded)
+   * - r14
+     - 5f34ae6, 1.0 outline
+     - ECO and GDS, sign-off timing groups only
+     - -0.226 legalized, +0.176 routed
+     - 0.000
+     - +0.062 (func, fast), +0.014 (shift, fast)
+     - 0
+     - not run
+     - not kept
 
 Records of the runs that decided something:
 
@@ -150,8 +177,15 @@ Records of the runs that decided something:
   SIGNOFF FAIL on two port buffers over their load limit.
 * `r12 release 1.0 <r12_release.rst>`_: the ECO that mends r11's misses, the release sign-off, the views
   and their sums.
+* `r13 compact outline <r13_compact_outline.rst>`_: the compact outline in one ``make signoff``, placed
+  slack beyond the allowance, and nine capture registers over the clock slew target.
+* `r14 1.0 outline with the output stage fixed <r14_base_output_stage.rst>`_: the new output stage and ECO order on the
+  1.0 outline, output hold back to +0.112 ns.
+* `r15 release 1.1 <r15_release.rst>`_: the ECO that mends r13's clock slew, the release sign-off of the
+  compact outline, release 1.0 against 1.1, the views and their sums.
 
-Generated files: ``signoff.csv`` is written by ``signoff run signoff/llrf.toml --record`` (run r12), and
-sign-off's record check compares later runs with it. ``layout.png`` is drawn by ``make picture`` and
-``routed.png`` by ``make routed-picture``, both from the r12 database, and the ``*_excerpts.txt`` files by
+Generated files: ``signoff.csv`` is written by ``signoff run --record``, its ``llrf`` rows with
+``signoff/llrf.toml`` (run r12) and its ``llrf-compact`` rows with ``signoff/llrf_compact.toml`` (run r15),
+and sign-off's record check compares later runs with them. ``layout.png`` is drawn by ``make picture`` and
+``routed.png`` by ``make routed-picture``, both from the r15 database, and the ``*_excerpts.txt`` files by
 ``scripts/run_excerpts.py`` from the sign-off folder and the log of ``make checks`` of their run.
