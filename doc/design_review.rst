@@ -234,3 +234,6 @@ alone, and R17 to R23 are that review's findings.
      - Both figures stated.
      - Pin-edge items of ``make check-floorplan OUTLINE=compact`` on run r13
 
+Run r15, release 1.1, signs the compact outline off with SIGNOFF PASS, and its release run passes against
+its record. Of the project's own checks on that database, the timing-model check fails at the slow corner
+(62 early arrivals of the APB read data up to 11.3 ps off, over its 10 ps), and the others pass.

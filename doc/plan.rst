@@ -1245,16 +1245,17 @@ sign off.
      - r04, r11, r13
    * - Hold-buffer share of standard-cell area
      - below 8%
-     - 0.54% (315 delay cells)
-     - r12
+     - 0.54% (315 delay cells); compact outline 0.53% (309)
+     - r12, r15
    * - ``clk_dsp`` insertion delay, skew
      - 2.7 ns, 0.6 ns at most
-     - 2.320 ns, 0.227 ns (routed)
-     - r12
+     - 2.320 ns, 0.227 ns (routed); compact outline 2.363 ns, 0.246 ns
+     - r12, r15
    * - Routed offsets S1, S2
      - -0.8 ns
-     - S1 -0.829 to -0.839 ns, S2 -0.795 and -0.806 ns
-     - r12
+     - S1 -0.829 to -0.839 ns, S2 -0.795 and -0.806 ns; compact outline S1 -0.830 to -0.839 ns, S2
+       -0.806 and -0.819 ns
+     - r12, r15
    * - Static drop, VDD and VSS
      - below 3%
      - 0.325% on VDD, 0.317% on VSS; compact outline 0.313% and 0.311%

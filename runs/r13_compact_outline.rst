@@ -92,5 +92,7 @@ corner, and the next clock pin of the block 0.139 ns. The run was stopped before
 checks and before ``make checks``.
 
 The ECO of commit 4b5b7aa gives each leaf net's clock pins above 0.150 ns at the slow corner a
-``sg13g2_buf_8`` of their own at their centre, ahead of its setup and hold repairs. Run r15 reran the ECO
-stage with it.
+``sg13g2_buf_8`` of their own at their centre, ahead of its setup and hold repairs. Its first rerun found
+the nine pins but passed them to ``insert_buffer`` by name, which the escaped register names did not match,
+so no buffer was inserted; it was stopped during routing. Commit a7d6bc4 passes the pins as objects and
+stops the ECO when a buffer is missing or a sink is not on it, and run r15 reran the ECO stage with it.
