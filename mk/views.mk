@@ -61,10 +61,12 @@ $(HANDOFF)/llrf.v $(HANDOFF)/llrf.pg.v &: $(SIGNOFF_DB) flow/views_netlist.tcl
 # write_timing_model counts the driving cell of the clock port into every
 # arc, and an output load set by the SDC stays in the reduced parasitics
 # that the arcs are taken from, where the chip's own load would add to it.
-# The model is therefore written from a copy of the func SDC without either.
-$(VIEWS_WORK)/llrf_func_model.sdc: constraints/llrf_func.sdc
+# The model is therefore written from a copy of the func SDC without either,
+# with the func-mode additions of constraints/llrf_func_model.sdc after it.
+MODEL_ADDITIONS := constraints/llrf_func_model.sdc
+$(VIEWS_WORK)/llrf_func_model.sdc: constraints/llrf_func.sdc $(MODEL_ADDITIONS)
 	@mkdir -p $(@D)
-	sed -e '/^set_driving_cell /d' -e '/^set_load /d' $< > $@
+	{ sed -e '/^set_driving_cell /d' -e '/^set_load /d' $<; cat $(MODEL_ADDITIONS); } > $@
 
 $(HANDOFF)/llrf_%.lib: $(SIGNOFF_DB) $(call VIEW_SPEF,%) $(VIEWS_WORK)/llrf_func_model.sdc flow/views_liberty.tcl
 	@mkdir -p $(@D)
@@ -106,16 +108,16 @@ $(HANDOFF)/skew_arrivals.csv: $(SIGNOFF_DB) $(call VIEW_SPEF,slow_1p08V_125C) co
 MODEL_CHECK := $(VIEWS_WORK)/model-check
 
 .PRECIOUS: $(MODEL_CHECK)/%_block.tsv
-$(MODEL_CHECK)/%_block.tsv: $(SIGNOFF_DB) $(call VIEW_SPEF,%) constraints/llrf_func.sdc scripts/check_timing_model.tcl
+$(MODEL_CHECK)/%_block.tsv: $(SIGNOFF_DB) $(call VIEW_SPEF,%) constraints/llrf_func.sdc $(MODEL_ADDITIONS) scripts/check_timing_model.tcl
 	@mkdir -p $(@D)
 	MODEL_CORNER=$* MODEL_DB=$(SIGNOFF_DB) MODEL_SPEF=$(call VIEW_SPEF,$*) MODEL_LIBS="$(call view_libs,$*)" \
-	  MODEL_SDC=constraints/llrf_func.sdc MODEL_BLOCK_TIMING=$@ \
+	  MODEL_SDC=constraints/llrf_func.sdc MODEL_ADDITIONS=$(MODEL_ADDITIONS) MODEL_BLOCK_TIMING=$@ \
 	  $(OPENROAD) scripts/check_timing_model.tcl > $(MODEL_CHECK)/$*_block.log 2>&1 || \
 	  { tail -20 $(MODEL_CHECK)/$*_block.log; exit 1; }
 	@grep "^model check:" $(MODEL_CHECK)/$*_block.log
 
 # $(1) corner of the block, $(2) corner of the model
-model_check = MODEL_CORNER=$(1) MODEL_SDC=constraints/llrf_func.sdc MODEL_BLOCK_TIMING=$(MODEL_CHECK)/$(1)_block.tsv \
+model_check = MODEL_CORNER=$(1) MODEL_SDC=constraints/llrf_func.sdc MODEL_ADDITIONS=$(MODEL_ADDITIONS) MODEL_BLOCK_TIMING=$(MODEL_CHECK)/$(1)_block.tsv \
   MODEL_LIBERTY=$(HANDOFF)/llrf_$(2).lib MODEL_NETLIST=$(HANDOFF)/llrf.v sta -no_init -no_splash -exit scripts/check_timing_model.tcl
 
 timing-model-check: $(addprefix timing-model-check-,$(VIEW_CORNERS))

@@ -4,7 +4,11 @@ set corner [expr {[info exists ::env(MODEL_CORNER)] ? $::env(MODEL_CORNER) : "no
 # Allow 10 ps
 # The model keeps one clock-to-output table, built from the late paths, for
 # the early and late arrival alike, and interpolates it linearly in the
-# load. Together these stay under 8 ps at every corner.
+# load. Early and late clock paths of the block differ only by the slew that
+# the held select arcs of the test clock multiplexers add to the late one;
+# the model is written with those arcs disabled (MODEL_ADDITIONS), and the
+# block side reads the same additions. Together the rest stays under 8 ps at
+# every corner.
 set tolerance 0.010
 
 # Ports with no timing in func mode
@@ -17,10 +21,12 @@ proc stop {message} {
   exit 1
 }
 
-foreach name {MODEL_CORNER MODEL_SDC MODEL_BLOCK_TIMING} {
+foreach name {MODEL_CORNER MODEL_SDC MODEL_ADDITIONS MODEL_BLOCK_TIMING} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { stop "input $name is not set" }
 }
-if {![file readable $::env(MODEL_SDC)]} { stop "$::env(MODEL_SDC) is not readable" }
+foreach name {MODEL_SDC MODEL_ADDITIONS} {
+  if {![file readable $::env($name)]} { stop "$::env($name) is not readable" }
+}
 set work [file dirname $::env(MODEL_BLOCK_TIMING)]
 file mkdir $work
 
@@ -92,6 +98,10 @@ if {![info exists ::env(MODEL_LIBERTY)]} {
   read_spef $::env(MODEL_SPEF)
   set ::clock_tree_built 1
   read_sdc $sdc
+  # The additions that the model was written with, which name the block's
+  # own cells and so apply to this side only
+  puts "model check: $corner: additions from $::env(MODEL_ADDITIONS)"
+  read_sdc $::env(MODEL_ADDITIONS)
   port_timing $::env(MODEL_BLOCK_TIMING).part
   file rename -force $::env(MODEL_BLOCK_TIMING).part $::env(MODEL_BLOCK_TIMING)
   puts "model check: $corner: block timing in $::env(MODEL_BLOCK_TIMING)"
