@@ -101,9 +101,10 @@ puts "eco: $count clock buffers added"
 
 # Repair setup by resizing on the violating paths
 # Only sizing is allowed, so no cell is added to the critical paths. The
-# margin asks for the setup slack that the routed block has kept before
-# (+0.120 ns in run r08), so that the extraction's spread leaves it met.
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.15}]
+# margin sets the slack that sign-off finds: with 0.15 the sizing reached
+# +0.152 ns here and sign-off +0.148 ns (run r15), under release 1.0's
+# +0.215 ns, so it asks for 0.25.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.25}]
 repair_timing -setup -setup_margin $setup_margin -sequence sizeup -skip_last_gasp -max_passes 20
 
 # Find the SRAM pins near their limits
@@ -239,7 +240,44 @@ puts "eco: $count drivers of output ports resized"
 # resize, since in run r12 the port drivers were strengthened after it and
 # left the output hold of drive_q[5] at 0.038 ns.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.06}]
+
+# Raise the drive ports' hold margin during the repair
+# With the drive registers fixed beside their pins (flow/output_stage.tcl)
+# the port paths are short, and run r15 left drive_q[14] at +0.047 ns of
+# hold at the fast corner, where run r08 had +0.162 ns. The minimum output
+# delay of the drive ports is lowered for the repair only, which asks that
+# much more hold of them, and put back after it, on the clock reference that
+# the constraints chose. This session times both corners at once and so
+# takes another reference register than sign-off, which times the fast
+# corner alone: on run r15's database it saw drive_q[14] about 0.04 ns
+# better than sign-off did. A raise of 0.15 ns over the common margin covers
+# that and asks sign-off for about 0.17 ns.
+set port_hold_raise [expr {[info exists ::env(ECO_PORT_HOLD_RAISE)] ? $::env(ECO_PORT_HOLD_RAISE) : 0.15}]
+set file [open $sdc_file]
+set sdc_text [read $file]
+close $file
+if {![regexp -line {^set_output_delay \{\*\}\$dsp -min (\S+) \[get_ports drive_\*\]$} $sdc_text -> drive_min_delay]} {
+  error "eco: $sdc_file has no minimum output delay for the drive ports"
+}
+set references [array names ::clock_arrival::chosen clk_dsp,*]
+if {[llength $references] != 1} {
+  error "eco: [llength $references] clock references for clk_dsp, where the constraints choose one"
+}
+set dsp_reference [list -clock clk_dsp -reference_pin $::clock_arrival::chosen([lindex $references 0])]
+proc drive_hold {} {
+  set worst ""
+  foreach port [get_ports drive_*] {
+    set slack [get_property $port slack_min]
+    if {$worst eq "" || $slack < [lindex $worst 0]} { set worst [list $slack [get_full_name $port]] }
+  }
+  return [format "%.4f ns at %s" {*}$worst]
+}
+puts "eco: drive ports' worst hold [drive_hold] before the repair"
+set_output_delay {*}$dsp_reference -min [expr {$drive_min_delay - $port_hold_raise}] [get_ports drive_*]
+puts "eco: drive ports' worst hold [drive_hold] with the raise"
 repair_timing -hold -hold_margin $hold_margin -skip_last_gasp -max_passes 20
+set_output_delay {*}$dsp_reference -min $drive_min_delay [get_ports drive_*]
+puts "eco: drive ports' worst hold [drive_hold] after the repair, with the constraint put back"
 
 # Collect new and resized cells
 set changed {}
