@@ -473,10 +473,17 @@ The kit's SRAM layouts leave a few sub-cells empty (the corner, edge, tap and po
 ``RM_IHPSG13_1P_BITKIT_16x2`` and ``RM_IHPSG13_2P_BITKIT_16x2``), and the stream keeps them empty, as the
 platform's own GDS step does.
 
-The Liberty models keep one clock-to-output table for early and late arrival. At the slow corner of
-release 1.1 this gives the early arrival of ``apb_prdata`` and ``apb_pslverr`` up to 11.3 ps later than the
-block does (run r15), so allow that much hold margin on those outputs when you time the chip with the
-slow model. At the typical and fast corners the models are within 10 ps of the block at every port.
+The Liberty models keep one clock-to-output table for early and late arrival. They are written with the
+select arcs of the three test clock multiplexers disabled (``constraints/llrf_func_model.sdc``):
+``test_mode`` is held at 0 in mode ``func``, but the delay calculator still adds the select arc's output
+slew, from the slow ``test_mode`` net, to the late slew of each clock root. In the block's own sign-off
+the late clock paths of ``clk_apb`` are therefore up to 11 ps longer than the early ones at the slow
+corner, and a model written without the additions gave the early arrivals of ``apb_prdata`` and
+``apb_pslverr`` up to 11.3 ps after the block's (run r15). With them, the timing-model check, which
+times the block with the same additions, finds every port of every corner within 2.0 ps on run r15's
+database. Timed through the models, the late arrivals at the ``clk_apb`` outputs are that much earlier
+than in the block's sign-off, which keeps the pessimistic slew; these outputs have over 6.5 ns of setup
+slack.
 
 Check each file against the manifest when you take the drop. The run records in ``runs/`` belong to the
 drop and say which checks passed on the database that the views come from.
