@@ -205,8 +205,10 @@ alone, and R17 to R23 are that review's findings.
        arrival at the fast corner, because the long wire that delayed it is gone. The plan gave only the
        setup budgets.
      - The plan states the hold budget. Hold repair in the flow and in the ECO covers the output paths,
-       and the ECO resizes no port driver after its hold repair.
+       the ECO resizes no port driver after its hold repair, and its hold repair asks 0.15 ns more of the
+       drive ports.
      - Sign-off of run r15: output hold of ``drive_*`` at the fast corner, +0.047 ns at ``drive_q[14]``
+       before the drive ports' extra margin; run r18: +0.173 ns at ``drive_q[10]``
    * - R20
      - Medium
      - The compact cell region's density is 3.5 points above the 1.0 field, and with the cells of run r12
@@ -234,6 +236,7 @@ alone, and R17 to R23 are that review's findings.
      - Both figures stated.
      - Pin-edge items of ``make check-floorplan OUTLINE=compact`` on run r13
 
-Run r15, release 1.1, signs the compact outline off with SIGNOFF PASS, and its release run passes against
-its record. Of the project's own checks on that database, the timing-model check fails at the slow corner
-(62 early arrivals of the APB read data up to 11.3 ps off, over its 10 ps), and the others pass.
+Run r15 first signed the compact outline off, and its timing-model check failed at the slow corner (62
+early arrivals of the APB read data up to 11.3 ps off, over its 10 ps). Run r18, release 1.1, signs it off
+from one ``make signoff`` in an empty build folder, with the timing models written without the test
+multiplexers' select arcs; every own check, the timing-model check among them, passes on it.

@@ -3,17 +3,19 @@ Verona-LLRF integration
 =========================
 
 Verona-LLRF is delivered as one flat hard block, ``llrf``, in IHP SG13G2. It contains 56,285 logic cells,
-4,929 flops (run r15) and six SRAM macros, and it runs its data path at 120 MHz on ``clk_dsp``. The
+4,929 flops (run r18) and six SRAM macros, and it runs its data path at 120 MHz on ``clk_dsp``. The
 chip places one block per RF station, between the IQ detector on the west side and the klystron DAC
 interface on the east side, with the system controller's APB4 and the timing receiver on the north
 side. This guide tells you what the block needs from the chip and what it leaves to the chip. What the
 block does at its ports is specified in the Verona-LLRF interface, and its internals in the Verona-LLRF
 design and plan.
 
-Figures in this guide name the run that measured them. Run r15 is release 1.1, the database that the
+Figures in this guide name the run that measured them. Run r18 is release 1.1, the database that the
 views come from. It lays out the RTL of release 1.0 in a compact outline, which the Makefile builds with
-``OUTLINE=compact``. The outline of release 1.0 stays selectable with ``OUTLINE=base``, and its figures
-are those of release 1.0 (run r12, commit c17782e), as given in the run record r12 release 1.0.
+``OUTLINE=compact``, the default. Its placement and routing are those of runs r13, r15 and r16, which
+differ from it only in the ECO, so pin positions, wire lengths and other figures of the layout before the
+ECO are given from run r15 where r18 was not measured again. The outline of release 1.0 stays
+selectable with ``OUTLINE=base``, and its figures are those of release 1.0 (run r12, commit c17782e), as given in the run record r12 release 1.0.
 
 Outline
 =======
@@ -140,7 +142,7 @@ IR analysis assumes this. It takes every one of the 52 straps as fed over x 18 t
 The specification allows a static drop of 3% per rail. The drops of the chip's grid and of the block
 add, so the limit is shared between them. The block's own share, from the strap ends to the worst cell,
 is given below for 120.5 mW on the bench's workload at the typical corner (1.20 V), about 100 mA per
-rail, as measured in run r15.
+rail, as measured in run r18.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +171,7 @@ multiplexer is 89 um long on ``clk_evt``, 475 um on ``clk_apb`` and 682 um on ``
 the arrivals below include it.
 
 The table gives the mean arrival at the block's registers after the clock pin in the func mode, from
-sign-off's clock check of run r15. The mean is the reference edge of the port budgets.
+sign-off's clock check of run r18. The mean is the reference edge of the port budgets.
 
 .. list-table::
    :header-rows: 1
@@ -205,10 +207,10 @@ sign-off's clock check of run r15. The mean is the reference edge of the port bu
      - 0.448
 
 The ``clk_dsp`` count leaves out the ten scheduled SRAM clock pins. The skew schedule check, which takes
-the midpoint of early and late arrival, reads a ``clk_dsp`` insertion delay of 2.363 ns and a skew of
-0.246 ns among the unscheduled registers (run r15), against the specification's 2.7 ns and 0.6 ns. The
+the midpoint of early and late arrival, reads a ``clk_dsp`` insertion delay of 2.382 ns and a skew of
+0.265 ns among the unscheduled registers (run r18), against the specification's 2.7 ns and 0.6 ns. The
 port registers lie within 0.046 ns (``clk_dsp``), 0.005 ns (``clk_evt``) and 0.121 ns (``clk_apb``) of
-their clock's mean at the slow corner (run r15).
+their clock's mean at the slow corner (run r18).
 
 Balance each clock so that the block's registers and the chip registers that talk to them are clocked
 together. Your clock tree must therefore reach the block's clock pin earlier than those chip registers
@@ -231,7 +233,7 @@ mean ``clk_dsp`` arrival at the unscheduled registers.
    * - Offset
      - Clock pins
      - Plan
-     - Routed (run r15)
+     - Routed (run r18)
    * - S1
      - ``A_CLK`` and ``B_CLK`` of the four two-port macros
      - -0.8 ns
@@ -244,7 +246,7 @@ mean ``clk_dsp`` arrival at the unscheduled registers.
 The schedule never reaches the boundary. No SRAM pin connects to a port, no register group carries an
 offset, and every port register is on the balanced tree. The chip therefore sees one balanced arrival
 per clock, and the offsets need nothing from you. The offsets are tuned on the routed tree, where both
-the comb and the feedforward loop net to 0.000 ns (run r15), so the block's clock tree must stay as
+the comb and the feedforward loop net to 0.000 ns (run r18), so the block's clock tree must stay as
 delivered. The schedule (``constraints/skew_schedule.csv``) comes with the routed arrivals that
 ``make check-schedule`` read, as a record.
 
@@ -402,7 +404,7 @@ The block leaves these checks and layers to the chip:
 
 * Fill and density. The block has filler cells in its rows, but no metal or active fill is drawn, and
   the density rules were not run. Fill the block's area with the chip and run the density rules there.
-* The kit's extra DRC rules. Sign-off ran the kit's main rules (590 rules, 0 markers in run r15) and left
+* The kit's extra DRC rules. Sign-off ran the kit's main rules (590 rules, 0 markers in run r18) and left
   the extra rules out, as the kit's release does for designs of over 10,000 cells. Run them on the chip
   if your sign-off needs them.
 * Antenna across the boundary. The block's antenna check saw only the block's own wire to each input.
@@ -416,7 +418,7 @@ Views
 
 ``make views OUTLINE=compact`` builds the views of the drop into ``build/compact/handoff/``, from the
 routed database after the ECO and the sign-off output in ``build/signoff/llrf-compact/``. Release 1.1
-takes them from the database of run r15, and its record in ``runs/`` lists each file's sha256.
+takes them from the database of run r18, and its record in ``runs/`` lists each file's sha256.
 
 .. list-table::
    :header-rows: 1
@@ -480,8 +482,8 @@ slew, from the slow ``test_mode`` net, to the late slew of each clock root. In t
 the late clock paths of ``clk_apb`` are therefore up to 11 ps longer than the early ones at the slow
 corner, and a model written without the additions gave the early arrivals of ``apb_prdata`` and
 ``apb_pslverr`` up to 11.3 ps after the block's (run r15). With them, the timing-model check, which
-times the block with the same additions, finds every port of every corner within 2.0 ps on run r15's
-database. Timed through the models, the late arrivals at the ``clk_apb`` outputs are that much earlier
+times the block with the same additions, finds every port of every corner within 2.1 ps on release 1.1
+(run r18). Timed through the models, the late arrivals at the ``clk_apb`` outputs are that much earlier
 than in the block's sign-off, which keeps the pessimistic slew; these outputs have over 6.5 ns of setup
 slack.
 

@@ -1206,9 +1206,9 @@ Measured figures
 ----------------
 
 The figures below come from the runs named in the last column, which are recorded in the project's
-run table. Runs r04 to r08 lay out the RTL frozen at commit 07870c5, and runs r11 to r15 the RTL of
-commit 5be0325, which release 1.0 (run r12, 1.0 outline) and release 1.1 (run r15, compact outline)
-sign off.
+run table. Runs r04 to r08 lay out the RTL frozen at commit 07870c5, and runs r11 to r18 the RTL of
+commit 5be0325, which release 1.0 (run r12, 1.0 outline) and release 1.1 (run r18, compact outline)
+sign off. Run r18's placement and routing are those of run r13.
 
 .. list-table::
    :header-rows: 1
@@ -1245,18 +1245,18 @@ sign off.
      - r04, r11, r13
    * - Hold-buffer share of standard-cell area
      - below 8%
-     - 0.54% (315 delay cells); compact outline 0.53% (309)
-     - r12, r15
+     - 0.54% (315 delay cells); compact outline 0.54% (318)
+     - r12, r18
    * - ``clk_dsp`` insertion delay, skew
      - 2.7 ns, 0.6 ns at most
-     - 2.320 ns, 0.227 ns (routed); compact outline 2.363 ns, 0.246 ns
-     - r12, r15
+     - 2.320 ns, 0.227 ns (routed); compact outline 2.382 ns, 0.265 ns
+     - r12, r18
    * - Routed offsets S1, S2
      - -0.8 ns
      - S1 -0.829 to -0.839 ns, S2 -0.795 and -0.806 ns; compact outline S1 -0.830 to -0.839 ns, S2
        -0.806 and -0.819 ns
-     - r12, r15
+     - r12, r18
    * - Static drop, VDD and VSS
      - below 3%
      - 0.325% on VDD, 0.317% on VSS; compact outline 0.313% and 0.311%
-     - r12, r15
+     - r12, r18

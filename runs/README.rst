@@ -155,6 +155,33 @@ that gives the figure.
      - 0
      - not run
      - not kept
+   * - r16
+     - fd9453e, compact outline, empty build folder
+     - one ``make signoff``: ECO, GDS, sign-off and own checks
+     - +0.148 (r15's database byte for byte)
+     - 0.000
+     - +0.032 (shift, fast, input), +0.047 (output), +0.057 between registers
+     - 0
+     - 0 (main rules)
+     - 958,831 (ECO, fill excluded)
+   * - r17
+     - r13's final database, ECO c807c76
+     - ECO, sign-off timing groups only
+     - +0.212
+     - 0.000
+     - +0.032 (shift, fast, input), +0.147 (output), +0.057 between registers
+     - 0
+     - not run
+     - not kept
+   * - r18
+     - c807c76, compact outline, empty build folder; record 547a367
+     - one ``make signoff``: ECO, GDS, sign-off and own checks; release sign-off
+     - -0.774 legalized, +0.006 repaired; +0.212 routed
+     - 0.000
+     - +0.032 (shift, fast, input), +0.147 (output), +0.057 between registers
+     - 0
+     - 0 (main rules)
+     - 959,056 (ECO, fill excluded)
 
 Records of the runs that decided something:
 
@@ -181,11 +208,18 @@ Records of the runs that decided something:
   slack beyond the allowance, and nine capture registers over the clock slew target.
 * `r14 1.0 outline with the output stage fixed <r14_base_output_stage.rst>`_: the new output stage and ECO order on the
   1.0 outline, output hold back to +0.112 ns.
-* `r15 release 1.1 <r15_release.rst>`_: the ECO that mends r13's clock slew, the release sign-off of the
-  compact outline, release 1.0 against 1.1, the views and their sums.
+* `r15 first sign-off of the compact outline <r15_release.rst>`_: the ECO that mends r13's clock slew, the
+  first release sign-off of the compact outline, release 1.0 against it, the views and their sums; run r18
+  replaced it as release 1.1.
+* `r16 one make signoff of release 1.1's database <r16_clean_run.rst>`_: r15's database from an empty build
+  folder in one command, byte for byte, and the timing-model check with the models' additions.
+* `r17 ECO trial <r17_eco_margins.rst>`_: a setup margin of 0.25 ns and 0.15 ns more hold at the drive ports,
+  on r15's routed database.
+* `r18 release 1.1 <r18_release.rst>`_: release 1.1 from one ``make signoff``, its release sign-off, release
+  1.0 against 1.1, the views and their sums.
 
 Generated files: ``signoff.csv`` is written by ``signoff run --record``, its ``llrf`` rows with
-``signoff/llrf.toml`` (run r12) and its ``llrf-compact`` rows with ``signoff/llrf_compact.toml`` (run r15),
+``signoff/llrf.toml`` (run r12) and its ``llrf-compact`` rows with ``signoff/llrf_compact.toml`` (run r18),
 and sign-off's record check compares later runs with them. ``layout.png`` is drawn by ``make picture`` and
-``routed.png`` by ``make routed-picture``, both from the r15 database, and the ``*_excerpts.txt`` files by
+``routed.png`` by ``make routed-picture``, both from the r18 database, and the ``*_excerpts.txt`` files by
 ``scripts/run_excerpts.py`` from the sign-off folder and the log of ``make checks`` of their run.

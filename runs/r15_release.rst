@@ -2,6 +2,10 @@
 r15 release 1.1
 =================
 
+Run r18 (record r18 release 1.1) replaced this run as release 1.1: it gives the same placement and routing
+from one ``make signoff`` with an ECO that keeps more setup and output hold margin. This record stays as
+the run that first signed the compact outline off.
+
 Release 1.1 is the compact outline of the RTL of release 1.0: a die of 2062.5 x 1375.0 um
 (2,835,938 um\ :sup:`2`), 8.04% under release 1.0. Its database is that of run r13, which ran the whole
 flow from an empty build folder in one ``make signoff OUTLINE=compact``, taken through the ECO of commit

@@ -30,7 +30,7 @@ to ``final`` matched, and only the ECO stage ran, beside two full runs of eight 
 Results
 -------
 
-The ECO changed 53 cells, 22 of them new, and rerouted 110 nets in 1,393 s (the whole stage 1,951 s):
+The ECO changed 53 cells, 22 of them new, and rerouted 128 nets in 1,393 s (the whole stage 1,951 s):
 
 .. list-table::
    :header-rows: 1
