@@ -25,7 +25,7 @@ Flow
    * - ECO, GDS of the ECO
      - 1,082, 21
 
-A second full run (r18) and an ECO trial (r17) shared the machine for most of it. Every stage key equals
+A second full run (r18) and an ECO trial (r17) ran on the same machine for most of it. Every stage key equals
 r13's (up to ``final``) and r15's (ECO), and the DEF files of ``6_final`` and ``7_eco`` are byte for byte
 those of r13 and r15. The ECO's log repeats r15's: -0.155 ns of setup and +0.032 ns of hold before it, 2
 clock buffers, 15 cells resized and 11 delay cells.

@@ -14,7 +14,7 @@ Flow
 Every stage key up to ``final`` equals r13's and r16's, and the DEF of ``6_final`` is byte for byte
 theirs, so placement, tree and routing are r13's: utilization 61.52% at the floorplan, clk_dsp at
 -0.774 ns legalized and +0.006 ns after placement repair, no global-route overflow, and 0 router
-violations. Stage times, with run r16 sharing the machine until its end: synthesis 141 s, floorplan 30 s,
+violations. Stage times, with run r16 running beside it until its end: synthesis 141 s, floorplan 30 s,
 global placement 694 s, legalization 119 s, placement repair 90 s, clock tree 259 s, routing 3,259 s,
 final 367 s, ECO 1,117 s, GDS 46 s.
 
