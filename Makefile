@@ -14,6 +14,16 @@ endif
 BUILD := build$(if $(filter compact,$(OUTLINE)),/compact)
 SIGNOFF_CONFIG := signoff/llrf$(if $(filter compact,$(OUTLINE)),_compact).toml
 SIGNOFF_NAME := llrf$(if $(filter compact,$(OUTLINE)),-compact)
+
+# Release
+# Main builds release 1.3 on the compact outline: release 1.2's flow and
+# ECO, then the drive mute as a functional ECO (mk/mute.mk), signed off by
+# its own configuration. SIGNOFF_CONFIG stays release 1.2's, whose flow the
+# ECO parasitics and the early check judge. OUTLINE=base builds release 1.0.
+RELEASE_CONFIG := $(if $(filter compact,$(OUTLINE)),signoff/llrf_mute.toml,$(SIGNOFF_CONFIG))
+RELEASE_NAME := $(if $(filter compact,$(OUTLINE)),llrf-mute,$(SIGNOFF_NAME))
+RELEASE_STAGE := $(if $(filter compact,$(OUTLINE)),8_mute,7_eco)
+RELEASE_GOAL := $(if $(filter compact,$(OUTLINE)),mute-gds,eco-gds)
 OUTLINE_FILE := flow/outline_$(OUTLINE).mk
 
 WORK := $(CURDIR)/$(BUILD)/flow
@@ -239,8 +249,8 @@ power-sources:
 cases:
 	python3 model/gen_cases.py
 
-bench:
-	signoff run -j $(NUM_CORES) $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+bench: $(if $(filter compact,$(OUTLINE)),mute-rtl)
+	signoff run -j $(NUM_CORES) $(RELEASE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
 
 # Continuous integration
 # The function checks and the flow run side by side; 'make -j3 ci'.
@@ -257,8 +267,8 @@ ci-model:
 	diff -r build/cases-check tests/cases
 	for doc in doc/*.rst; do python3 -m docutils --halt=warning $$doc /dev/null || exit 1; done
 
-ci-function:
-	signoff run -j 4 $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+ci-function: $(if $(filter compact,$(OUTLINE)),mute-rtl)
+	signoff run -j 4 $(RELEASE_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 # Power of a flow stage on the workload
 # The activity is that of a sign-off run of the same RTL, since sign-off
@@ -320,12 +330,15 @@ sram-pins-fault:
 # adds the macro names and a legend under the die.
 PICTURE_DB ?= $(SIGNOFF_DB)
 PICTURE ?= runs/layout.png
+# The cells of the drive mute ECO are marked in its database's picture.
+PICTURE_MARKS ?= $(if $(filter %/8_mute.odb,$(PICTURE_DB)),$(RESULTS)/8_1_netlist.changes $(RESULTS)/8_3_repair.cells)
 
 .PHONY: picture
 picture:
 	@mkdir -p $(WORK)
-	openroad -python -exit flow/layout_image.py $(PICTURE_DB) $(WORK)/picture.png
-	magick $(WORK)/picture.png -background white -gravity north -extent 1000x730 -gravity none \
+	$(if $(PICTURE_MARKS),cat $(PICTURE_MARKS) > $(WORK)/picture_marks.txt)
+	openroad -python -exit flow/layout_image.py $(PICTURE_DB) $(WORK)/picture.png $(if $(PICTURE_MARKS),$(WORK)/picture_marks.txt)
+	magick $(WORK)/picture.png -background white -gravity north -extent 1000x$(if $(PICTURE_MARKS),760,730) -gravity none \
 	  -font DejaVu-Sans -draw "$$(cat $(WORK)/picture.png.mvg)" $(PICTURE)
 
 # Draw the routed database as the layout viewer shows it
@@ -340,7 +353,7 @@ routed-picture:
 # Skew schedule check
 # The routed database and its parasitics are used once they exist, else the
 # database after the clock tree with parasitics estimated from placement.
-SCHEDULE_STAGE = $(firstword $(foreach stage,7_eco 6_final,$(if $(wildcard $(RESULTS)/$(stage).spef),$(stage))))
+SCHEDULE_STAGE = $(firstword $(foreach stage,$(RELEASE_STAGE) 7_eco 6_final,$(if $(wildcard $(RESULTS)/$(stage).spef),$(stage))))
 SCHEDULE_DB ?= $(if $(SCHEDULE_STAGE),$(RESULTS)/$(SCHEDULE_STAGE).odb,$(RESULTS)/4_cts.odb)
 SCHEDULE_SPEF ?= $(if $(SCHEDULE_STAGE),$(RESULTS)/$(SCHEDULE_STAGE).spef)
 SCHEDULE_ENV = SCHEDULE_DB=$(SCHEDULE_DB) SCHEDULE_SPEF=$(SCHEDULE_SPEF) \
@@ -368,7 +381,7 @@ check-schedule-fault:
 # Sign-off
 # The own checks judge the database after the ECO; name another with
 # SIGNOFF_DB, e.g. make scan-sim SIGNOFF_DB=$(RESULTS)/3_place.odb.
-SIGNOFF_DB ?= $(RESULTS)/7_eco.odb
+SIGNOFF_DB ?= $(RESULTS)/$(RELEASE_STAGE).odb
 FAULTS := $(BUILD)/signoff-faults
 
 .PHONY: scan-sim scan-sim-fault reset-xcheck reset-xcheck-fault hold-buffers checks
@@ -438,9 +451,9 @@ checks:
 # gives --release in place of --record.
 SIGNOFF_FLAGS ?= $(if $(RELEASE),--release,--record)
 
-signoff: eco-gds
+signoff: $(RELEASE_GOAL)
 	@status=0; \
-	signoff run -j $(NUM_CORES) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run -j $(NUM_CORES) $(RELEASE_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 

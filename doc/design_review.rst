@@ -338,3 +338,79 @@ the reviewer read with the requirements alone.
      - The count comes from the workload's activity, and the text names the polar loop's correction and
        decimation registers and each register's own clock tree.
      - ``runs/r18_power.txt``
+
+Release 1.3
+===========
+
+Release 1.3 adds the drive mute as a functional ECO on release 1.2's routed database. The change of
+function (interface specification, section Drive mute), the patch, the ECO plan (plan, section Drive mute
+ECO), its scripts and the sign-off configuration were reviewed by a reviewer who had no part in them,
+before the release run. R35 to R41 are that review's findings. The review also worked through the mute
+and release edges against the capture buffer, the fault at a commit boundary and at the release edge, a
+second fault, each reset alone, the staged but uncommitted bit, the readback, the single new crossing
+path under the commit protocol, the scan chains (8 chains and 4,932 flops traced on the trial database)
+and the timing of the new paths, and found them sound.
+
+The locked testbench holds ``CONTROL[5]`` reserved, so its ``test=apb`` run fails on release 1.3. That
+is listed in ``signoff/pending`` and is not a finding of the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R35
+     - High
+     - The sign-off configuration read release 1.3's netlist from a folder that the build does not write,
+       so equivalence, size, structure and gate simulation could not run.
+     - The configuration names ``build/fault-mute``, where ``make mute-synth`` writes.
+     - Sign-off's equivalence check on the ECO database (runs r24 and r25)
+   * - R36
+     - High
+     - The ECO's last check held the whole design to 0.057 ns of hold on the flow's extraction, where
+       release 1.2 itself reads +0.054 ns on an untouched scan path, so the ECO stopped without a fault
+       of its own.
+     - The check holds the paths through new cells to the margins, and sign-off judges the whole design.
+     - ``make mute`` of run r25 (``mute:`` lines of its log)
+   * - R37
+     - High
+     - The netlist step took a port's input buffer only when it was the port's single load, and the flow
+       puts an antenna diode beside each, so copied gates loaded eight ``apb_paddr`` ports directly.
+     - Antenna diodes are left out when the buffer is found.
+     - Sign-off's electrical check (port buffers) of run r25
+   * - R38
+     - High
+     - The copied cones took ``u_config.serve_addr[2]`` to 11 loads, ``cfg_turn_length[9]`` to 10 and
+       ``input1502`` to 9, over the kit's limit of 8, and the last check counted only slew and load.
+     - A buffer at the new loads' centre drives them, with one old load of a net that had eight, a scan
+       input first. The last check counts fanout without diodes, as sign-off does.
+     - Sign-off's electrical check of run r25
+   * - R39
+     - High
+     - ``u_apb.staged_control[5]`` took the first leaf with room among its neighbours, 208 um from its
+       ``sg13g2_buf_2``, which took the clock slew of all eight sinks of that leaf to 171 ps at the
+       typical corner, over 150 ps.
+     - The nearest leaf buffer with room is taken, and a register more than 40 um from it moves to 30 um
+       from it.
+     - Sign-off's clock check of run r25
+   * - R40
+     - High
+     - Until the first restart commit loads, the feedforward tables learn from the undriven cavity and the
+       comb averages follow its error. After 40 turns every sample of the first turn after the release
+       stood at the drive limit.
+     - None to the RTL, since the mute must leave every loop path alone. The interface specification has
+       the first commit load within two boundaries of the fault, and after a late one release with the
+       comb and feedforward terms off and the memories cleared.
+     - Model check ``Late restart``: a prompt restart stays within the drive of the same turn without a
+       fault, one 20 turns late drives all 480 samples at the limit, and the terms off give 3
+   * - R41
+     - Medium
+     - A fault taken at the boundary b of the rearm commit freezes and mutes at b, and the release at b + 1
+       clears both, so the fault leaves no trace, and a fault event near that boundary can end either way.
+     - None to the RTL, since the freeze behaves so in release 1.2 and the change must keep it. The
+       interface specification gives the outcome.
+     - Bench ``test=edges``: a fault at the rearm commit's boundary edge is released with the buffers

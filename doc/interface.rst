@@ -206,6 +206,76 @@ sets ``STATUS.marker_overrun``. The freeze and the alignment follow their event 
 crossing, which varies by one cycle with the phase of the two clocks. You locate a fault in the capture
 buffers from ``CAPTURE_LAST``, and the turn counter reports an offset only when it exceeds one cycle.
 
+Drive mute
+==========
+
+With ``CONTROL.fault_mute`` in effect, the fault event that freezes the capture buffers also mutes the
+drive. ``drive_i`` and ``drive_q`` then carry 0 until the buffers are released, and ``drive_valid`` keeps
+repeating the ``probe_valid`` of each sample. With ``fault_mute`` clear, a fault only freezes the buffers
+and the block behaves exactly as release 1.2, cycle for cycle.
+
+Let F be the ``clk_dsp`` edge that takes the fault and freezes the buffers. The edges of the mute are
+counted from F.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Event
+   * - F - 3
+     - Drive of sample F - 11 registered. It is the last sample that buffer 1 holds, at the position that
+       ``CAPTURE_LAST[24:16]`` reads
+   * - F - 2 to F
+     - Drives of samples F - 10 to F - 8 registered. They reach the port but not the buffer
+   * - F
+     - ``frozen`` and ``muted`` set
+   * - F + 1
+     - First drive of 0 registered, in place of sample F - 7, whose position is ``CAPTURE_LAST[24:16]`` + 4
+       modulo the turn length
+
+The first muted sample is therefore the fourth after the last captured one, and its zero reaches the port
+4 cycles after that sample's drive. A fault is judged by the ``fault_mute`` in effect before its edge.
+Because ``fault_mute`` loads into its shadow at the commit's turn boundary b, like every staged bit, it
+applies to faults taken at b + 1 and later. A fault taken while the buffers are already frozen freezes
+nothing new, but with ``fault_mute`` in effect it still sets the mute from that edge.
+
+The mute ends when a commit that carries ``capture_rearm`` releases the buffers. For a commit that loads
+at boundary b, ``frozen`` and ``muted`` clear at edge b + 1, the drive registered at b + 2 is that of
+sample b - 6, and from there every drive sample is the computed one. A fault at the release edge wins: the
+buffers stay frozen and the mute stays. A second fault while muted changes nothing, and a commit that
+clears ``fault_mute`` without ``capture_rearm`` leaves the mute in place. ``rst_dsp_n`` clears it, and
+``rst_evt_n`` and ``rst_apb_n`` do not touch it. ``STATUS.muted`` reads 1 from edge F until the mute ends.
+
+The mute acts on the drive port alone. The loops keep running on the probe samples, so while the cavity
+decays the integrator accumulates the growing error until it saturates, the comb averages keep updating,
+and the feedforward tables keep learning if ``ff_learn`` is set. Restart the loop in two commits:
+
+#. As soon as ``STATUS.muted`` reads 1, commit ``CONTROL`` with ``pi_enable`` and ``ff_learn`` clear and
+   ``fault_mute`` still set. From this boundary the integrator is held at 0 and the tables stop learning.
+   Read the capture buffers.
+#. Commit ``CONTROL`` with ``capture_rearm``, ``pi_enable`` and the other enables that you want. The drive
+   returns with an integrator that starts from 0.
+
+Clearing ``pi_enable`` in the same commit as ``capture_rearm`` is not enough, because samples b - 6 to
+b - 4 pass stage 5 before the new ``pi_enable`` is taken at edge n + 4, so the first three driven samples
+still carry the saturated integrator.
+
+The first commit must load at the first or second boundary after the fault. Until it loads, the tables
+learn from the undriven cavity, and the comb averages keep following its error. In the model's fault loop,
+a first commit 20 turns late drives every sample of the first turn after the release at the drive limit.
+After a late first commit, release with ``comb_enable`` and ``ff_enable`` clear as well, and clear both
+memories before you enable them again: a commit that changes ``TURN_LENGTH`` and a second one that
+restores it each start a clear sweep.
+
+After the release, capture buffer 1 writes again from sample b - 7, whose word holds the muted drive of
+0, and sample b - 8 is never written.
+
+A fault taken at the boundary b of a commit that carries ``capture_rearm`` freezes and mutes at b, and the
+release at b + 1 then clears both, as the freeze alone did in release 1.2, so that fault leaves no trace.
+Because the crossing latency of a fault varies by one cycle, a fault event that arrives within a cycle of
+that boundary can end either way.
+
 APB
 ===
 
@@ -269,7 +339,7 @@ power-up, when both ``rst_apb_n`` and ``rst_dsp_n`` are asserted. Readback value
      - ``CONTROL``
      - RW staged
      - [0] ``pi_enable``, [1] ``comb_enable``, [2] ``ff_enable``, [3] ``ff_learn``, [4] ``polar_enable``,
-       [8] ``arm`` (command), [9] ``capture_rearm`` (command)
+       [5] ``fault_mute``, [8] ``arm`` (command), [9] ``capture_rearm`` (command)
      - 0
    * - 16'h0008
      - ``COMMIT``
@@ -360,7 +430,7 @@ power-up, when both ``rst_apb_n`` and ``rst_dsp_n`` are asserted. Readback value
      - ``STATUS``
      - RO readback
      - [0] ``aligned``, [1] ``armed``, [2] ``frozen``, [3] ``sweep_busy``, [4] ``offset_error``,
-       [5] ``marker_overrun``, [6] ``polar_hold``
+       [5] ``marker_overrun``, [6] ``polar_hold``, [7] ``muted``
      - 0
    * - 16'h0104
      - ``TURN_OFFSET``
@@ -468,7 +538,10 @@ Where the order is free, either outcome is correct, and the testbench must accep
      - Order free. The read returns either PSLVERR with data 0, or the word of the frozen buffer
    * - Capture freeze
      - Fault event, rearm command at the same edge
-     - The fault wins and the buffers stay frozen
+     - The fault wins and the buffers stay frozen. A mute stays, and is set if ``fault_mute`` is in effect
+   * - Drive mute
+     - Fault event, commit that changes ``fault_mute`` at the same edge
+     - The fault is judged by the ``fault_mute`` in effect before the edge
    * - ``STATUS``, ``CAPTURE_LAST``, ``TURN_OFFSET``
      - Readback, change of the value
      - Order free. The read returns the value before or after the change, taken at one edge
@@ -508,7 +581,8 @@ creates or repeats a transfer in another.
      - APB
    * - ``rst_dsp_n``
      - Probe samples are ignored and ``drive_*`` is 0. The first sample taken is sample 0 at cycle 0. A
-       clear sweep runs and the shadows hold their reset values until the next commit
+       clear sweep runs and the shadows hold their reset values until the next commit. The freeze and
+       the mute end
      - Events are dropped until the ``clk_evt`` side sees the release, two or three ``clk_evt`` cycles
        after cycle 0
      - A pending commit is cancelled and a waiting readback ends with PSLVERR, unless ``clk_dsp`` had

@@ -331,6 +331,31 @@ A fault event detected in ``clk_dsp`` stops all writes from that edge on and set
 buffer. A later fault while frozen has no effect. A capture rearm command, applied at a commit, clears
 ``frozen`` and writing resumes. While frozen, the single port of each buffer is free for APB reads.
 
+Release 1.3 adds the drive mute of ``CONTROL.fault_mute``. The capture unit keeps one more state register,
+``muted``, beside ``frozen``:
+
+::
+
+    edge that takes a fault, fault_mute in effect     muted = 1
+    edge that takes a rearm command and no fault      muted = 0
+    rst_dsp_n                                         muted = 0
+
+    stage 9   drive_i = muted ? 0 : d_i    drive_q = muted ? 0 : d_q
+
+The stage 9 register of the drive takes ``muted`` as it stands before its edge, so a fault taken at edge
+F zeroes the drive registered at F + 1 and later. Capture buffer 1 writes the word of sample n at edge
+n + 10, two edges after its stage 9 register, because the word passes the write register behind the clock
+gate first. The edge F writes nothing, so the last word in buffer 1 is that of sample F - 11 and the first
+muted drive is that of sample F - 7, four samples later. Driving the 32 output gates from a register of
+its own, rather than from the fault pulse, costs one cycle of that margin but lets the register sit
+beside the output stage, while the fault pulse comes from the crossing at the north edge. The interface
+specification, section Drive mute, gives the edges at the port and the restart of the loop.
+
+The mute leaves every loop register alone, so no path of the PI, comb, feedforward or polar loop changes.
+While the drive is muted the integrator keeps adding the increment of each valid sample and stops at the
+limit of its 24-bit range, and the feedforward tables keep learning while ``ff_learn`` is set. The polar
+loop holds its integrators once the klystron amplitude falls below its threshold.
+
 Events
 ------
 
@@ -348,7 +373,8 @@ Configuration
 Staged registers live in ``clk_apb`` and shadow registers in ``clk_dsp``. A commit request is held until
 the first turn boundary that comes three or more cycles after ``clk_dsp`` sees it. The load is decided
 that early so that a new turn length can start its clear sweep at the boundary itself. At that boundary
-edge b every shadow register loads from its staged register, and the arm and rearm commands act. A
+edge b every shadow register loads from its staged register, and the arm and rearm commands are issued,
+which act at b + 1. A
 register that loads at edge e computes with the shadow values as they stand just before e, so registers
 that load at b + 1 and later use the new set.
 
@@ -394,6 +420,9 @@ three taps, the samples from b - 3 to b + 8 can mix the previous and the new com
      - n + 1, when the klystron sum adds the sample
    * - Turn length
      - b
+
+``fault_mute`` is taken by the capture unit at the edge that takes a fault, so the value loaded at b
+applies to faults from b + 1 on.
 
 The polar settings taken in period j act on the correction of the next period, so a boundary late in a
 period reaches the correction one period later. Because Dp is compared with the
@@ -1352,6 +1381,43 @@ Arithmetic widths
        16 bits, so the lower 16 keep the fraction and the entry fills the 32-bit word of the macro.
    * - Decimators
      - A sum of 256 samples of 16 bits needs 24 bits.
+
+Drive mute ECO
+--------------
+
+Release 1.3 adds the drive mute to release 1.2 without a new layout, because the chip integrates release
+1.2's pins, outline, abstract and clock entry. The RTL of release 1.2 stays in ``rtl/`` and the change is
+the patch ``eco/fault_mute.patch``, which make applies to a copy. Release 1.2 has no spare cells, so the
+ECO adds cells on free sites and changes every layer, and no cell of release 1.2 moves. ``make mute`` runs
+it on release 1.2's routed database ``7_eco`` in these steps, each of which writes a database:
+
+#. Synthesize the patched RTL with the flow's own settings (``make mute-synth``), so that registers keep
+   release 1.2's names.
+#. Copy the fan-in cone of each changed register from that netlist into the database
+   (``eco/mute_netlist.py``), down to register outputs, ports and tie cells. The changed registers are the
+   three new ones (``u_apb.staged_control[5]``, ``u_config.cfg_fault_mute``, ``u_capture.muted``) and
+   those whose next state the patch changes, listed in ``eco/fault_mute.registers``: the 32 drive
+   registers, ``u_apb.apb_prdata[5]`` and ``u_config.rb_data[7]``. Gates that then drive nothing are
+   removed. Each new register is a scan flop on the reset net and clock leaf of the nearest register of its
+   clock and reset, where the leaf has fewer than eight sinks, and is stitched into that register's chain
+   just ahead of it (``8_1_netlist``).
+#. Legalize the new cells next to the centre of the cells they connect, with every cell of release 1.2
+   locked, and stop if any of them moved (``8_2_place``).
+#. Repair slew, load and setup on the nets that new cells drive, with every other cell and net marked
+   don't-touch, and stop if a cell of release 1.2 changed size (``8_3_repair``).
+#. Route again every net on a new cell and every net that gained or lost a pin, with the flow's layers and
+   capacities, repair antennas and fill (``8_4_route``).
+#. Extract, time both modes at both corners, and stop unless setup, hold and shift hold keep release 1.1's
+   margins and no slew or load limit is broken (``8_mute``).
+
+The timing of the new logic is easy. The drive registers keep their places beside the east pins, and the
+mute adds one gate between stage 8 and stage 9, whose path has most of a cycle to spare. ``muted`` is set
+from the fault pulse and the shadow bit, both registers, and drives the 32 gates through a small buffer
+tree. The APB read paths run on ``clk_apb`` at 20 ns. Release 1.3's sign-off configuration
+(``signoff/llrf_mute.toml``) adds a ``[frozen]`` table with release 1.2's database as its start, which
+keeps ports, pins, pin order, outline, placement and clock tree, and names each removed cell and each new
+sink of the clock tree as an exception. Its synthesized netlist is release 1.3's, so the equivalence check
+proves the ECO database against the patched RTL.
 
 Measured figures
 ----------------

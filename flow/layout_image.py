@@ -1,5 +1,6 @@
 # Layout picture
-# Run as: openroad -python flow/layout_image.py DATABASE PICTURE.png
+# Run as: openroad -python flow/layout_image.py DATABASE PICTURE.png [CHANGES]
+# CHANGES lists cells of an ECO as "added NAME MASTER" lines; they are marked.
 import struct
 import sys
 import zlib
@@ -28,6 +29,7 @@ OTHER = (180, 180, 180)
 MACRO_FILL = (205, 220, 240)
 MACRO_EDGE = (40, 60, 110)
 BACKGROUND = (255, 255, 255)
+MARK = (230, 0, 120)
 
 
 def write_png(path, width, height, rows):
@@ -52,6 +54,14 @@ def unit_of(name):
 
 def main():
     database_path, picture_path = sys.argv[1], sys.argv[2]
+    marked = set()
+    if len(sys.argv) > 3:
+        for line in open(sys.argv[3]):
+            fields = line.split()
+            if len(fields) == 3 and fields[0] == "added":
+                marked.add(fields[1])
+        if not marked:
+            sys.exit(f"layout_image: {sys.argv[3]} lists no added cell")
     database = odb.dbDatabase.create()
     odb.read_db(database, database_path)
     block = database.getChip().getBlock()
@@ -115,6 +125,22 @@ def main():
                 edge = y in (y0, y1) or x in (x0, x1)
                 rows[y][3 * x:3 * x + 3] = MACRO_EDGE if edge else MACRO_FILL
 
+    # Mark the cells of the ECO
+    found = 0
+    for name in sorted(marked):
+        inst = block.findInst(name)
+        if inst is None:
+            sys.exit(f"layout_image: marked cell {name} is not in {database_path}")
+        box = inst.getBBox()
+        x = int(((box.xMin() + box.xMax()) // 2 - die.xMin()) * scale)
+        y = height - 1 - int(((box.yMin() + box.yMax()) // 2 - die.yMin()) * scale)
+        for row in range(max(0, y - 1), min(height, y + 2)):
+            for column in range(max(0, x - 1), min(WIDTH, x + 2)):
+                rows[row][3 * column:3 * column + 3] = MARK
+        found += 1
+    if marked:
+        print(f"layout_image: {found} cells of the ECO marked", flush=True)
+
     # Frame the die
     for x in range(WIDTH):
         rows[0][3 * x:3 * x + 3] = (0, 0, 0)
@@ -134,6 +160,8 @@ def main():
         y = height - 1 - int(((box.yMin() + box.yMax()) / 2 - die.yMin()) * scale)
         draw.append(f"text {x - 4 * len(label)},{y + 5} '{label}'")
     entries = list(UNIT_COLOURS.items()) + [("other cells", OTHER)]
+    if marked:
+        entries.append(("ECO cells", MARK))
     for index, (unit, colour) in enumerate(entries):
         x = 10 + (index % 7) * 140
         y = height + 12 + (index // 7) * 26

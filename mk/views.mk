@@ -7,7 +7,7 @@ $(error mk/views.mk is included before SIGNOFF_DB is set)
 endif
 
 HANDOFF ?= $(BUILD)/handoff
-SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_NAME)
+SIGNOFF_OUT ?= build/signoff/$(RELEASE_NAME)
 SIGNOFF_GDS ?= $(basename $(SIGNOFF_DB)).gds
 VIEWS_WORK ?= $(BUILD)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C

@@ -24,6 +24,11 @@ END_OF_LIST = (0xFFFF, 0x0000_0000)
 # the testbench stages after the boundary before b and which loads at boundary b.
 COMMIT_AT = 0xFFFE
 
+# A case with fault events also has NAME.evt.hex, which lists the clk_dsp edge
+# that takes each fault (the edge F of the interface specification), one per
+# line in ascending order, and ends with FFFFFFFF.
+END_OF_FAULTS = 0xFFFF_FFFF
+
 CONTROL = 0x004
 SETPOINT = 0x010
 KP = 0x014
@@ -47,6 +52,9 @@ COMB_ENABLE = 1 << 1
 FF_ENABLE = 1 << 2
 FF_LEARN = 1 << 3
 POLAR_ENABLE = 1 << 4
+FAULT_MUTE = 1 << 5
+CAPTURE_REARM = 1 << 9
+LOOPS = PI_ENABLE | COMB_ENABLE | FF_ENABLE | FF_LEARN | POLAR_ENABLE
 
 
 def pair(low, high):
@@ -397,6 +405,88 @@ def turn_change():
     return registers, starts[-1][0] + SWEEP_END + 2 * 512 + 100, plant
 
 
+def fault_loop(control):
+    """The workload's loop with a larger integral gain, so a mute winds the integrator up."""
+    delay = 30
+    registers = [
+        (SETPOINT, pair(3000, -1200)),
+        (KP, pair(1024, 300)),
+        (KI, pair(400, -200)),
+        (COMB_GAIN, pair(2000, -1500)),
+        (COMB_COEF01, pair(12000, -6000)),
+        (COMB_COEF23, pair(3000, -1500)),
+        (COMB_CONFIG, (3 << 8) | 13),
+        (FF_GAIN, pair(8000, 2000)),
+        (FF_CONFIG, 9 + delay),
+        (POLAR_GAIN, pair(65535, 65535)),
+        (POLAR_CONFIG, pair(delay + 4, 500)),
+        (DRIVE_LIMIT, 7000),
+        (CONTROL, control),
+    ]
+    plant = ClosedLoopPlant(
+        seed=11, delay=delay,
+        klystron=gain_vector(0.85, 25),
+        cavity1=gain_vector(0.45, 20),
+        cavity2=gain_vector(0.40, 30),
+        walk_step=24, walk_bound=1500,
+        quiet=SWEEP_END,
+    )
+    return registers, plant
+
+
+def mute_restart():
+    """A fault mutes the drive, and two commits restart the loop."""
+    registers, plant = fault_loop(LOOPS | FAULT_MUTE)
+    registers += [
+        # Hold the integrator at 0 and stop learning while the drive stays muted
+        (COMMIT_AT, 4 * TURN),
+        (CONTROL, COMB_ENABLE | FF_ENABLE | POLAR_ENABLE | FAULT_MUTE),
+
+        # Release the buffers and the drive with every loop running
+        (COMMIT_AT, 5 * TURN),
+        (CONTROL, LOOPS | FAULT_MUTE | CAPTURE_REARM),
+    ]
+    return registers, 7 * TURN, plant, [1300]
+
+
+def mute_clear():
+    """A fault with fault_mute clear only freezes the buffers."""
+    registers, plant = fault_loop(LOOPS)
+    registers += [
+        (COMMIT_AT, 4 * TURN),
+        (CONTROL, LOOPS | CAPTURE_REARM),
+    ]
+    return registers, 5 * TURN + 100, plant, [1300]
+
+
+def mute_edges():
+    """Faults at commit boundaries, at a rearm edge and while frozen."""
+    registers, plant = fault_loop(LOOPS)
+    registers += [
+        # Fault at the boundary that loads fault_mute, then a fault while frozen
+        (COMMIT_AT, 3 * TURN),
+        (CONTROL, LOOPS | FAULT_MUTE),
+
+        # Clear fault_mute without a rearm, which keeps the mute
+        (COMMIT_AT, 4 * TURN),
+        (CONTROL, LOOPS),
+
+        # Rearm with a fault at the rearm edge, which wins
+        (COMMIT_AT, 5 * TURN),
+        (CONTROL, LOOPS | CAPTURE_REARM),
+
+        # Rearm with fault_mute set, then mute again and fault once more while muted
+        (COMMIT_AT, 6 * TURN),
+        (CONTROL, LOOPS | FAULT_MUTE | CAPTURE_REARM),
+
+        # Release once more
+        (COMMIT_AT, 7 * TURN),
+        (CONTROL, LOOPS | FAULT_MUTE | CAPTURE_REARM),
+    ]
+    faults = [3 * TURN, 3 * TURN + 60, 5 * TURN + 1, 6 * TURN + 120, 6 * TURN + 220]
+    return registers, 7 * TURN + 300, plant, faults
+
+
 CASES = {
     "workload": workload,
     "latency": latency,
@@ -405,6 +495,9 @@ CASES = {
     "limits": limits,
     "reconfig": reconfig,
     "turn_change": turn_change,
+    "mute_restart": mute_restart,
+    "mute_clear": mute_clear,
+    "mute_edges": mute_edges,
 }
 
 
@@ -441,8 +534,10 @@ def staging_edges(groups):
     return edges
 
 
-def simulate(registers, cycles, stimulus):
+def simulate(registers, cycles, stimulus, faults=()):
     model = Llrf()
+    for edge in faults:
+        model.fault(edge)
     groups = commit_groups(registers)
     later = {edge + 1: writes for edge, (_, writes) in zip(staging_edges(groups), groups[1:])}
     for address, data in groups[0][1]:
@@ -466,7 +561,7 @@ def write_lines(path, lines):
     path.write_text("\n".join([HEADER] + lines) + "\n")
 
 
-def write_case(directory, name, registers, probes, outputs):
+def write_case(directory, name, registers, probes, outputs, faults=()):
     config = [f"{address:04x}{data:08x}" for address, data in registers + [END_OF_LIST]]
     stimulus = []
     for valid, *values in probes:
@@ -476,6 +571,9 @@ def write_case(directory, name, registers, probes, outputs):
     write_lines(directory / f"{name}.stim.hex", stimulus)
     write_lines(directory / f"{name}.exp.hex", expected)
     write_lines(directory / f"{name}.len.hex", [f"{len(probes):x}"])
+    if faults:
+        events = [f"{edge:08x}" for edge in sorted(faults)] + [f"{END_OF_FAULTS:08x}"]
+        write_lines(directory / f"{name}.evt.hex", events)
 
 
 def summary(model, outputs):
@@ -501,10 +599,14 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
 
     for name in args.names:
-        registers, cycles, stimulus = CASES[name]()
-        model, probes, outputs = simulate(registers, cycles, stimulus)
-        write_case(args.out, name, registers, probes, outputs)
+        registers, cycles, stimulus, *events = CASES[name]()
+        faults = events[0] if events else ()
+        model, probes, outputs = simulate(registers, cycles, stimulus, faults)
+        write_case(args.out, name, registers, probes, outputs, faults)
         print(f"{name}: {summary(model, outputs)}", flush=True)
+        if faults:
+            muted = sum(1 for valid, i, q in outputs if valid and not i and not q)
+            print(f"{name}: {len(faults)} faults, {muted} valid drives of zero", flush=True)
 
 
 if __name__ == "__main__":

@@ -4,6 +4,7 @@ Llrf.write() and Llrf.commit() stage and commit registers as over APB, and
 Llrf.step() takes one probe sample (valid, cav1_i, cav1_q, cav2_i, cav2_q,
 kly_i, kly_q) per clk_dsp edge and returns (drive_valid, drive_i, drive_q) as
 they stand after that edge. Edge 0 is the first edge after reset.
+Llrf.fault() names a clk_dsp edge that takes a fault event.
 """
 
 from collections import namedtuple
@@ -62,6 +63,10 @@ POLAR_KPH_EDGE = 419
 POLAR_SETTINGS_EDGE = 421
 POLAR_UPDATE_EDGE = POLAR_PERIOD - 1
 
+# Command bits of CONTROL, which the slave clears once their commit is done
+ARM = 1 << 8
+CAPTURE_REARM = 1 << 9
+
 REGISTER_RESET = {
     0x004: 0,
     0x010: 0,
@@ -83,7 +88,7 @@ REGISTER_RESET = {
 }
 
 REGISTER_MASK = {
-    0x004: 0x0000_031F,
+    0x004: 0x0000_033F,
     0x010: 0xFFFF_FFFF,
     0x014: 0xFFFF_FFFF,
     0x018: 0xFFFF_FFFF,
@@ -104,7 +109,7 @@ REGISTER_MASK = {
 
 Settings = namedtuple("Settings", [
     "pi_enable", "comb_enable", "ff_enable", "ff_learn", "polar_enable",
-    "setpoint_i", "setpoint_q", "kp_i", "kp_q", "ki_i", "ki_q",
+    "fault_mute", "setpoint_i", "setpoint_q", "kp_i", "kp_q", "ki_i", "ki_q",
     "comb_gain_i", "comb_gain_q", "comb_coef", "comb_delay", "comb_weight",
     "ff_gain_i", "ff_gain_q", "ff_delay",
     "polar_ka", "polar_kph", "polar_delay", "polar_threshold",
@@ -170,6 +175,7 @@ def decode(registers):
         ff_enable=(control >> 2) & 1,
         ff_learn=(control >> 3) & 1,
         polar_enable=(control >> 4) & 1,
+        fault_mute=(control >> 5) & 1,
         setpoint_i=signed16(registers[0x010]),
         setpoint_q=signed16(registers[0x010] >> 16),
         kp_i=signed16(registers[0x014]),
@@ -296,6 +302,12 @@ class Llrf:
         self.staged = dict(REGISTER_RESET)
         self.shadow = decode(self.staged)
         self.pending = None
+        self.pending_rearm = False
+        self.faults = set()
+        self.frozen = 0
+        self.muted = 0
+        self.capture_last1 = None
+        self.buffer1 = [None] * MEMORY_WORDS
         self.error_hist_i = [0] * MEMORY_WORDS
         self.error_hist_q = [0] * MEMORY_WORDS
         self.average_i = [0] * MEMORY_WORDS
@@ -315,6 +327,12 @@ class Llrf:
     def commit(self):
         """Request a shadow load at the next turn boundary."""
         self.pending = decode(self.staged)
+        self.pending_rearm = bool(self.staged[0x004] & CAPTURE_REARM)
+        self.staged[0x004] &= ~(ARM | CAPTURE_REARM)
+
+    def fault(self, edge):
+        """Take a fault event at a clk_dsp edge."""
+        self.faults.add(edge)
 
     def step(self, probe):
         return self._engine.send(probe)
@@ -338,6 +356,12 @@ class Llrf:
         ring_history_q = [0] * 16
         ring_read_blocked = [1] * 16
         ring_dither = [0] * 16
+        ring_kly_i = [0] * 16
+        ring_kly_q = [0] * 16
+
+        # Keep the drive registered at each recent edge for capture buffer 1
+        ring_drive = [(0, 0, 0)] * 16
+        rearm_edge = None
 
         # Clear every pipeline register
         s1_cav1_i = s1_cav1_q = s1_cav2_i = s1_cav2_q = 0
@@ -396,6 +420,9 @@ class Llrf:
                 if self.pending is not None:
                     load = self.pending
                     self.pending = None
+                    if self.pending_rearm:
+                        rearm_edge = edge + 1
+                        self.pending_rearm = False
                     if load.turn_length != length:
                         # The sweep writes zero to every word of the comb
                         # and feedforward memories and blocks other writes
@@ -418,9 +445,31 @@ class Llrf:
             if phase == POLAR_SETTINGS_EDGE:
                 polar_settings = settings._replace(polar_ka=polar_ka, polar_kph=polar_kph)
 
-            # Stage 9: output register
+            # Stage 9: output register, muted by the state before this edge
             n = edge - 8
-            drive = (ring_valid[n & 15], s8_d_i, s8_d_q)
+            if self.muted:
+                drive = (ring_valid[n & 15], 0, 0)
+            else:
+                drive = (ring_valid[n & 15], s8_d_i, s8_d_q)
+            ring_drive[edge & 15] = drive
+
+            # Write capture buffer 1 two edges after stage 9, from sample 0 on
+            fault = edge in self.faults
+            n = edge - 10
+            if n >= 0 and not self.frozen and not fault:
+                slot = n & 15
+                _, word_i, word_q = ring_drive[(edge - 2) & 15]
+                self.buffer1[ring_position[slot]] = (word_i, word_q, ring_kly_i[slot], ring_kly_q[slot])
+                self.capture_last1 = ring_position[slot]
+
+            # Freeze and mute with the shadows before this edge. A fault at the rearm edge wins.
+            if fault:
+                self.frozen = 1
+                if settings.fault_mute:
+                    self.muted = 1
+            elif edge == rearm_edge:
+                self.frozen = 0
+                self.muted = 0
 
             # Stage 8: correction sums and drive limiter
             limit = taken(edge - 7 + DRIVE_LIMIT_EDGE).drive_limit
@@ -553,6 +602,8 @@ class Llrf:
             ring_position[slot] = position
             ring_parity[slot] = parity
             ring_dither[slot] = lfsr
+            ring_kly_i[slot] = kly_i
+            ring_kly_q[slot] = kly_q
             ring_read_blocked[slot] = 1 if sweeping else 0
             if sweeping:
                 ring_history_i[slot] = ring_history_q[slot] = 0

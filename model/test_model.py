@@ -8,9 +8,10 @@ import sys
 
 import llrf_model
 from gen_cases import (
-    COMB_CONFIG, COMB_COEF01, COMB_ENABLE, COMB_GAIN, CONTROL, FF_CONFIG, FF_ENABLE,
-    FF_GAIN, FF_LEARN, IDLE, KP, PI_ENABLE, POLAR_CONFIG, POLAR_ENABLE, POLAR_GAIN,
-    QUIET_CYCLES, SETPOINT, TURN, TURN_LENGTH, apply_gain, gain_vector, pair, simulate,
+    CAPTURE_REARM, COMB_CONFIG, COMB_COEF01, COMB_ENABLE, COMB_GAIN, COMMIT_AT, CONTROL,
+    DRIVE_LIMIT, FAULT_MUTE, FF_CONFIG, FF_ENABLE, FF_GAIN, FF_LEARN, IDLE, KP, LOOPS,
+    PI_ENABLE, POLAR_CONFIG, POLAR_ENABLE, POLAR_GAIN, QUIET_CYCLES, SETPOINT, TURN,
+    TURN_LENGTH, apply_gain, fault_loop, gain_vector, pair, simulate,
 )
 
 CORDIC_GAIN = math.prod(math.sqrt(1 + 2.0 ** (-2 * i)) for i in range(16))
@@ -268,6 +269,206 @@ def test_r16_turn_length_sweep():
     return "every word of the six memories reads zero after the sweep of a turn-length change"
 
 
+def mute_probes(cycles):
+    """Probes of the fault loop without a fault, replayed so that every run sees the same samples."""
+    registers, plant = fault_loop(LOOPS)
+    _, probes, _ = simulate(registers, cycles, plant)
+    return lambda n, outputs: probes[n]
+
+
+def mute_run(control, later, cycles, faults, stimulus):
+    registers, _ = fault_loop(control)
+    return simulate(registers + later, cycles, stimulus, faults)
+
+
+def compare_mute(outputs, reference, muted, what):
+    """Drive equals the reference, with 0 on the edges in muted and drive_valid kept."""
+    check(len(outputs) == len(reference), f"{what}: {len(outputs)} outputs, {len(reference)} expected")
+    for edge, (got, free) in enumerate(zip(outputs, reference)):
+        expected = (free[0], 0, 0) if edge in muted else free
+        check(got == expected, f"{what}: drive {got} after edge {edge}, expected {expected}")
+
+
+def test_mute_edges():
+    fault = 1300
+    boundary = 5 * TURN
+    cycles = boundary + TURN
+    stimulus = mute_probes(cycles)
+    later = [(COMMIT_AT, boundary), (CONTROL, LOOPS | FAULT_MUTE | CAPTURE_REARM)]
+    _, _, reference = mute_run(LOOPS | FAULT_MUTE, later, cycles, [], stimulus)
+    model, _, outputs = mute_run(LOOPS | FAULT_MUTE, later, cycles, [fault], stimulus)
+    compare_mute(outputs, reference, range(fault + 1, boundary + 2), "fault_mute set")
+    check(reference[fault][1:] != (0, 0) and reference[boundary + 2][1:] != (0, 0),
+          "reference drive is 0 at the edges that bound the mute")
+    check(not model.frozen and not model.muted, "still frozen or muted after the rearm")
+
+    # Locate the fault in buffer 1 while frozen
+    model, probes, outputs = mute_run(LOOPS | FAULT_MUTE, [], fault + 40, [fault], stimulus)
+    last = model.capture_last1
+    check(model.frozen and model.muted, "fault did not freeze and mute")
+    check(last == (fault - 11) % TURN, f"CAPTURE_LAST[24:16] {last} after a fault at edge {fault}")
+    word = model.buffer1[last]
+    expected = outputs[fault - 3][1:] + probes[fault - 11][5:]
+    check(word == expected, f"last buffer 1 word {word}, expected {expected}")
+    older = model.buffer1[(last + 1) % TURN]
+    expected = outputs[fault - 10 - TURN + 8][1:] + probes[fault - 10 - TURN][5:]
+    check(older == expected, f"word after the last one {older}, expected sample {fault - 10 - TURN}")
+    check((fault - 7) % TURN == (last + 4) % TURN, "first muted sample not 4 after the last captured one")
+    return (f"fault at {fault} mutes edges {fault + 1} to {boundary + 1}, "
+            f"last captured position {last}, drive back at edge {boundary + 2}")
+
+
+def test_mute_clear():
+    fault = 1300
+    cycles = 5 * TURN
+    stimulus = mute_probes(cycles)
+    later = [(COMMIT_AT, 4 * TURN), (CONTROL, LOOPS | CAPTURE_REARM)]
+    _, _, reference = mute_run(LOOPS, later, cycles, [], stimulus)
+    model, _, outputs = mute_run(LOOPS, later, cycles, [fault], stimulus)
+    compare_mute(outputs, reference, (), "fault_mute clear")
+    model, _, _ = mute_run(LOOPS, [], fault + 20, [fault], stimulus)
+    check(model.frozen and not model.muted, "fault with fault_mute clear did not freeze alone")
+    return f"fault at {fault} freezes and leaves all {cycles} drives unchanged"
+
+
+def test_mute_boundary():
+    boundary = 3 * TURN
+    cycles = 4 * TURN
+    stimulus = mute_probes(cycles)
+    results = []
+    for before, after, fault, muted in [
+        (LOOPS, LOOPS | FAULT_MUTE, boundary, False),
+        (LOOPS, LOOPS | FAULT_MUTE, boundary + 1, True),
+        (LOOPS | FAULT_MUTE, LOOPS, boundary, True),
+        (LOOPS | FAULT_MUTE, LOOPS, boundary + 1, False),
+    ]:
+        later = [(COMMIT_AT, boundary), (CONTROL, after)]
+        _, _, reference = mute_run(before, later, cycles, [], stimulus)
+        model, _, outputs = mute_run(before, later, cycles, [fault], stimulus)
+        window = range(fault + 1, cycles) if muted else ()
+        compare_mute(outputs, reference, window, f"fault at edge {fault - boundary} from the load")
+        check(model.frozen, "not frozen")
+        results.append(int(muted))
+    return f"faults at b and b + 1 judged by the fault_mute before each edge, muted {results}"
+
+
+def test_mute_rearm_edge():
+    boundary = 4 * TURN
+    cycles = 5 * TURN
+    stimulus = mute_probes(cycles)
+    results = []
+    for control, rearm, muted in [
+        (LOOPS | FAULT_MUTE, LOOPS | CAPTURE_REARM, True),
+        (LOOPS, LOOPS | FAULT_MUTE | CAPTURE_REARM, True),
+        (LOOPS, LOOPS | CAPTURE_REARM, False),
+    ]:
+        later = [(COMMIT_AT, boundary), (CONTROL, rearm)]
+        _, _, reference = mute_run(control, later, cycles, [], stimulus)
+        model, _, outputs = mute_run(control, later, cycles, [1300, boundary + 1], stimulus)
+        first = 1301 if control & FAULT_MUTE else boundary + 2
+        compare_mute(outputs, reference, range(first, cycles) if muted else (), "fault at the rearm edge")
+        check(model.frozen, "rearm won over a fault at its edge")
+        check(model.capture_last1 == (1300 - 11) % TURN, "buffer 1 written after a fault at the rearm edge")
+        results.append(first if muted else None)
+
+    # Compare a fault one edge later, after the release
+    later = [(COMMIT_AT, boundary), (CONTROL, LOOPS | FAULT_MUTE | CAPTURE_REARM)]
+    _, _, reference = mute_run(LOOPS | FAULT_MUTE, later, cycles, [], stimulus)
+    _, _, outputs = mute_run(LOOPS | FAULT_MUTE, later, cycles, [1300, boundary + 2], stimulus)
+    window = set(range(1301, boundary + 2)) | set(range(boundary + 3, cycles))
+    compare_mute(outputs, reference, window, "fault after the rearm edge")
+    return f"fault at the rearm edge keeps the freeze, mute from edges {results}"
+
+
+def test_mute_hold():
+    cycles = 5 * TURN
+    stimulus = mute_probes(cycles)
+    _, _, reference = mute_run(LOOPS | FAULT_MUTE, [], cycles, [], stimulus)
+    single, _, once = mute_run(LOOPS | FAULT_MUTE, [], cycles, [1300], stimulus)
+    double, _, twice = mute_run(LOOPS | FAULT_MUTE, [], cycles, [1300, 1500], stimulus)
+    check(once == twice and single.capture_last1 == double.capture_last1, "second fault while muted changed something")
+
+    # Clear fault_mute without a rearm
+    later = [(COMMIT_AT, 4 * TURN), (CONTROL, LOOPS)]
+    model, _, outputs = mute_run(LOOPS | FAULT_MUTE, later, cycles, [1300], stimulus)
+    compare_mute(outputs, reference, range(1301, cycles), "fault_mute cleared without a rearm")
+    check(model.muted and not model.shadow.fault_mute, "mute ended without a rearm")
+
+    # Fault while frozen sets the mute once fault_mute is in effect
+    later = [(COMMIT_AT, 3 * TURN), (CONTROL, LOOPS | FAULT_MUTE)]
+    _, _, reference = mute_run(LOOPS, later, cycles, [], stimulus)
+    _, _, outputs = mute_run(LOOPS, later, cycles, [1300, 1600], stimulus)
+    compare_mute(outputs, reference, range(1601, cycles), "fault while frozen")
+    return "a second fault, and a commit that clears fault_mute, leave the mute; a fault while frozen sets it"
+
+
+def test_mute_restart():
+    cycles = 6 * TURN
+    first = LOOPS | FAULT_MUTE
+    held = COMB_ENABLE | FF_ENABLE | POLAR_ENABLE | FAULT_MUTE
+    registers = [(KP, pair(0, 0)), (DRIVE_LIMIT, 32767)]
+
+    def driven(later):
+        base, plant = fault_loop(first)
+        _, _, outputs = simulate(base + registers + later, cycles, plant, [1300])
+        return outputs
+
+    # Release in the same commit that clears pi_enable
+    boundary = 5 * TURN
+    single = driven([(COMMIT_AT, boundary), (CONTROL, held | CAPTURE_REARM)])
+    carried = [max(abs(i), abs(q)) for _, i, q in single[boundary + 2:boundary + 8]]
+    check(min(carried[:3]) >= 32000 and max(carried[3:]) < 32000,
+          f"drive of samples b - 6 to b - 1 {carried}, expected three saturated")
+
+    # Restart in two commits
+    double = driven([(COMMIT_AT, boundary - TURN), (CONTROL, held),
+                     (COMMIT_AT, boundary), (CONTROL, first | CAPTURE_REARM)])
+    restarted = [max(abs(i), abs(q)) for _, i, q in double[boundary + 2:boundary + 8]]
+    check(max(restarted) < 32000, f"drive after a two-commit restart {restarted}")
+    return f"one commit drives {carried[:3]} first, two commits {restarted[:3]}"
+
+
+def test_mute_late_restart():
+    held = COMB_ENABLE | FF_ENABLE | POLAR_ENABLE | FAULT_MUTE
+    fault = 1300
+
+    def first_turn(mute_turns, first_control, release_control, faults=(fault,)):
+        base, plant = fault_loop(LOOPS | FAULT_MUTE)
+        first = (fault // TURN + 1 + mute_turns) * TURN
+        release = first + TURN
+        later = [(COMMIT_AT, first), (CONTROL, first_control), (COMMIT_AT, release), (CONTROL, release_control)]
+        _, _, outputs = simulate(base + later, release + 2 * TURN, plant, list(faults))
+        window = [max(abs(i), abs(q)) for _, i, q in outputs[release + 2:release + 2 + TURN]]
+        return sum(window) / TURN, sum(1 for value in window if value >= 7000)
+
+    # First commit at the boundary after the fault, against the same turn without a fault
+    reference, reference_limit = first_turn(0, LOOPS | FAULT_MUTE, LOOPS | FAULT_MUTE, ())
+    prompt, prompt_limit = first_turn(0, held, LOOPS | FAULT_MUTE | CAPTURE_REARM)
+    check(prompt <= 1.1 * reference and prompt_limit <= reference_limit,
+          f"mean drive {prompt:.0f} with {prompt_limit} samples at the limit after a prompt restart, "
+          f"{reference:.0f} and {reference_limit} without a fault")
+
+    # First commit 20 turns late: the tables and averages learned from the undriven cavity
+    late, at_limit = first_turn(20, held, LOOPS | FAULT_MUTE | CAPTURE_REARM)
+    check(at_limit == TURN, f"{at_limit} samples at the limit after a late restart, where the tables drive all {TURN}")
+
+    # The same late restart with the comb and feedforward terms off
+    bare, bare_limit = first_turn(20, held, PI_ENABLE | POLAR_ENABLE | FAULT_MUTE | CAPTURE_REARM)
+    check(bare_limit < TURN // 10, f"{bare_limit} samples at the limit with the comb and feedforward terms off")
+    return (f"mean drive in the first turn {prompt:.0f} after a prompt restart ({reference:.0f} without a fault), "
+            f"{late:.0f} with all {at_limit} at the limit 20 turns late, {bare:.0f} with the terms off")
+
+
+def test_control_mask():
+    model = llrf_model.Llrf()
+    model.write(CONTROL, 0xFFFF_FFFF)
+    check(model.staged[CONTROL] == 0x33F, f"CONTROL stages {model.staged[CONTROL]:x}")
+    model.commit()
+    check(model.staged[CONTROL] == 0x3F and model.pending.fault_mute == 1 and model.pending_rearm,
+          "commit kept a command bit or lost fault_mute")
+    return "CONTROL keeps bits 9:8 and 5:0, and a commit clears arm and capture_rearm"
+
+
 TESTS = [
     ("CORDIC accuracy", test_cordic_accuracy),
     ("CORDIC full scale", test_cordic_full_scale),
@@ -277,6 +478,14 @@ TESTS = [
     ("R12 learning delay", test_r12_learning),
     ("R7 latency", test_r7_latency),
     ("R16 turn-length sweep", test_r16_turn_length_sweep),
+    ("Mute edges", test_mute_edges),
+    ("Fault with fault_mute clear", test_mute_clear),
+    ("Fault at a commit boundary", test_mute_boundary),
+    ("Fault at the rearm edge", test_mute_rearm_edge),
+    ("Mute held", test_mute_hold),
+    ("Two-commit restart", test_mute_restart),
+    ("Late restart", test_mute_late_restart),
+    ("CONTROL mask", test_control_mask),
 ]
 
 
