@@ -269,6 +269,9 @@ ci-model:
 
 ci-function: $(if $(filter compact,$(OUTLINE)),mute-rtl)
 	signoff run -j 4 $(RELEASE_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+ifeq ($(OUTLINE),compact)
+	signoff run -j 4 signoff/llrf_mute_function.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-function
+endif
 
 # Power of a flow stage on the workload
 # The activity is that of a sign-off run of the same RTL, since sign-off
@@ -454,6 +457,7 @@ SIGNOFF_FLAGS ?= $(if $(RELEASE),--release,--record)
 signoff: $(RELEASE_GOAL)
 	@status=0; \
 	signoff run -j $(NUM_CORES) $(RELEASE_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(if $(filter compact,$(OUTLINE)),$(MAKE) --no-print-directory mute-function || status=1;) \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 

@@ -325,18 +325,14 @@ if {[lsearch $steps $from] <= [lsearch $steps route]} {
   puts "mute: wires of [dict size $rerouted] nets dropped"
   set start [clock seconds]
   global_route -end_incremental
-
-  # Repair antennas on the global routes
-  # Each detailed routing of the block takes about half an hour, so diodes
-  # are placed ahead of it. The first trial found 8 antenna nets only after
-  # detailed routing and routed the block a second time.
-  lock_release
-  repair_antennas
-  unlock_release
   detailed_route -verbose 0
   puts "mute: routed in [expr {[clock seconds] - $start}] s"
 
-  # Repair the antennas that remain after detailed routing
+  # Repair antennas after detailed routing
+  # Diodes placed on the global routes, ahead of detailed routing, blocked
+  # the scan inputs of three flops beside them in a trial (DRT-1231, no
+  # access point), so they are placed only for the violations that detailed
+  # routing leaves, at the cost of a second routing pass.
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
     lock_release
