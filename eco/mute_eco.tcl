@@ -300,7 +300,6 @@ if {[lsearch $steps $from] <= [lsearch $steps route]} {
   set_global_routing_layer_adjustment Metal3 0.5
   set_global_routing_layer_adjustment Metal4 0.15
   set_global_routing_layer_adjustment Metal5 0.15
-  global_route -start_incremental
   set rerouted [dict create]
   foreach name $touched_names {
     set net [$block findNet $name]
@@ -316,13 +315,41 @@ if {[lsearch $steps $from] <= [lsearch $steps route]} {
       }
     }
   }
+
+  # Hold one pin of each changed net off while incremental routing starts
+  # The global router reroutes a net only when its pins differ from those it
+  # saw at the start, and the netlist step made its changes in another
+  # session. In run r24 the new nets were left without routes and the
+  # touched ones kept release 1.2's guides, so each net's pin is connected
+  # again once the router has taken the rest.
+  set held {}
+  dict for {name net} $rerouted {
+    set pin ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin $iterm
+        break
+      }
+    }
+    if {$pin eq ""} {
+      set pin [lindex [$net getITerms] 0]
+    }
+    if {$pin ne ""} {
+      lappend held $pin $net
+      $pin disconnect
+    }
+  }
+  global_route -start_incremental
+  foreach {pin net} $held {
+    $pin connect $net
+  }
   dict for {name net} $rerouted {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "mute: wires of [dict size $rerouted] nets dropped"
+  puts "mute: wires of [dict size $rerouted] nets dropped, [expr {[llength $held] / 2}] nets held for the router"
   set start [clock seconds]
   global_route -end_incremental
   detailed_route -verbose 0
@@ -342,6 +369,17 @@ if {[lsearch $steps $from] <= [lsearch $steps route]} {
     incr rounds
   }
   puts "mute: $rounds antenna rounds after detailed routing"
+  # Stop on a changed net that has no wire
+  set unrouted {}
+  dict for {name net} $rerouted {
+    if {[$block findNet $name] ne "NULL" && [$net getWire] eq "NULL"} {
+      lappend unrouted $name
+    }
+  }
+  if {$unrouted ne {}} {
+    error "mute: [llength $unrouted] changed nets have no wire, first [lindex $unrouted 0]"
+  }
+  puts "mute: all [dict size $rerouted] changed nets routed"
   filler_placement {sg13g2_fill_1 sg13g2_fill_2}
   global_connect
   write_db $results/8_4_route.odb
