@@ -412,6 +412,29 @@ report_checks -path_delay min -through [get_pins $new_pins] -group_path_count 5 
 report_check_types -max_capacitance -max_slew -violators -digits 4
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 
+# Hold the new nets' slew to 85% of the limit at the slow corner
+# Sign-off extracts with 12% more capacitance at the slow corner and adds
+# the 5% derate. In run r25 it read 2.62 ns at a drive register's D pin
+# where this session read none over the 2.51 ns limit.
+set slew_share 0.85
+foreach inst [new_insts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} continue
+    sta::redirect_string_begin
+    report_check_types -max_slew -net [get_nets [sta_name [$net getName]]] -scenes slow -digits 5
+    set report [sta::redirect_string_end]
+    foreach line [split $report \n] {
+      if {[regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+)} $line -> pin limit value]
+          && $value > $slew_share * $limit} {
+        puts [format "mute: %s at %.3f ns of slew, over %.0f%% of its %.3f ns limit" $pin $value \
+          [expr {$slew_share * 100}] $limit]
+        incr electrical
+      }
+    }
+  }
+}
+
 # Count fanout without the antenna diodes, as sign-off does
 set checked [dict create]
 foreach name $touched_names {

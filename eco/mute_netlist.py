@@ -532,7 +532,22 @@ def main():
             f"({distance(leaf_at, here) / 1000:.0f} um), scan chain ahead of {following.getName()}")
 
     # Place the cones again around the registers
-    place({register_inst[new_registers[key]].getName() for key in added})
+    # The gate that drives each register's D pin sits beside the register,
+    # so that a cone's long wires are its inputs, driven by registers and
+    # buffers. Placed at the centre of its pins instead, the gate of
+    # drive_q[2] in run r25 stood 370 um from its register, drove 1,034 um of
+    # wire and reached 2.62 ns of slew, over the 2.51 ns limit.
+    pinned = {register_inst[new_registers[key]].getName() for key in added}
+    for key in changed:
+        instance = new_registers[key]
+        _, drive = source(new.cells[instance][1]["D"])
+        if drive is None or drive[0] not in copied:
+            continue
+        register = register_inst.get(instance) or db_registers[key]
+        gate = copied[drive[0]]
+        placed[gate.getName()] = placed.get(register.getName(), centre(register))
+        pinned.add(gate.getName())
+    place(pinned)
     for inst in created:
         if inst.getName() not in placed:
             fail(f"no place found for {inst.getName()}")
