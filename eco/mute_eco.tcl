@@ -211,42 +211,35 @@ if {[lsearch $steps $from] <= [lsearch $steps repair]} {
       dict set masters_before [$inst getName] [[$inst getMaster] getName]
     }
   }
-  protect_release
-  repair_design
-  repair_timing -setup -setup_margin 0.25 -skip_last_gasp -max_passes 20
-  unset_dont_touch [get_cells *]
-  unset_dont_touch [get_nets *]
-  check_masters $masters_before repairs
-
-  # Take the new loads off nets of release 1.2 over the fanout limit
-  # The cones read registers and port buffers of release 1.2, and in the
-  # first trial u_config.serve_addr[2] came to 11 loads against the kit's
-  # limit of 8. A buffer at the new loads' centre drives them instead.
+  # Take the new loads off the nets of release 1.2
+  # The cones read registers and port buffers of release 1.2. Hung on those
+  # nets directly, their gates and wire slowed release 1.2's paths: in run
+  # r25 the load on u_turn.position[1] took the worst setup slack from
+  # +0.254 ns to +0.034 ns, and u_config.serve_addr[2] came to 11 loads
+  # against the kit's limit of 8. A buffer beside each net's driver takes
+  # the new data loads instead, and a net that had eight loads also gives it
+  # one old load, a scan input where there is one, since shift paths have
+  # time to spare.
   set count 0
   foreach name $touched_names {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [lsearch -exact $added_names [[$driver getInst] getName]] >= 0} continue
     set loads {}
     set new_loads {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] eq $::diode} continue
       lappend loads $iterm
-      if {[lsearch -exact $added_names [[$iterm getInst] getName]] >= 0} {
+      if {[lsearch -exact $added_names [[$iterm getInst] getName]] >= 0
+          && [[$iterm getMTerm] getName] ni {CLK RESET_B SCE SCD}} {
         lappend new_loads $iterm
       }
     }
-    if {[llength $loads] <= 8 || $new_loads eq {}} continue
-    set x 0.0
-    set y 0.0
-    foreach iterm $new_loads {
-      set box [[$iterm getInst] getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $new_loads]}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $new_loads]}]
-    }
-
-    # A net that had eight loads also gives the buffer some of its old ones,
-    # scan inputs first, since the shift paths have time to spare, and then
-    # the loads nearest the new ones.
+    if {$new_loads eq {}} continue
+    set box [[$driver getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
     set moved $new_loads
     set spare [expr {[llength $loads] - [llength $new_loads] + 1 - 8}]
     if {$spare > 0} {
@@ -260,7 +253,7 @@ if {[lsearch $steps $from] <= [lsearch $steps repair]} {
       }
       foreach candidate [lrange [lsort -integer -index 0 [lsort -real -index 1 $candidates]] 0 [expr {$spare - 1}]] {
         lappend moved [lindex $candidate 2]
-        puts "mute: [[[lindex $candidate 2] getInst] getName]/[[[lindex $candidate 2] getMTerm] getName] of release 1.2 moves behind the fanout buffer of $name"
+        puts "mute: [[[lindex $candidate 2] getInst] getName]/[[[lindex $candidate 2] getMTerm] getName] of release 1.2 moves behind the buffer of $name"
       }
     }
     set pins {}
@@ -269,16 +262,29 @@ if {[lsearch $steps $from] <= [lsearch $steps repair]} {
     }
     insert_buffer -net [get_nets [sta_name $name]] -load_pins $pins -buffer_cell sg13g2_buf_2 \
       -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
-      -buffer_name eco_mute_fanout_$count -net_name eco_mute_fanout_net_$count
-    puts "mute: [llength $moved] of the [llength $loads] loads of $name moved to eco_mute_fanout_$count"
+      -buffer_name eco_mute_split_$count -net_name eco_mute_split_net_$count
     incr count
   }
-  puts "mute: $count fanout buffers added"
+  puts "mute: $count nets of release 1.2 pass their new loads to a buffer beside their driver"
+  foreach inst [$block getInsts] {
+    if {![dict exists $names_before [$inst getName]]} {
+      lappend added_names [$inst getName]
+    }
+  }
+  protect_release
+  repair_design
+  repair_timing -setup -setup_margin 0.25 -skip_last_gasp -max_passes 20
+  unset_dont_touch [get_cells *]
+  unset_dont_touch [get_nets *]
+  check_masters $masters_before repairs
+
   set file [open $repair_list w]
   puts $file "# Cells added by the repairs of eco/mute_eco.tcl"
   foreach inst [$block getInsts] {
     if {![dict exists $names_before [$inst getName]]} {
-      lappend added_names [$inst getName]
+      if {[lsearch -exact $added_names [$inst getName]] < 0} {
+        lappend added_names [$inst getName]
+      }
       puts $file "added [$inst getName] [[$inst getMaster] getName]"
     }
   }
