@@ -6,7 +6,7 @@ Run r24 tried release 1.3's functional ECO on a copy of run r23's build folder, 
 release 1.2's routed database, before the release run. Each trial ran ``eco/mute_netlist.py`` and
 ``eco/mute_eco.tcl`` by hand in a folder of its own (``mute1`` to ``mute3``) on the netlist that
 ``make mute-synth`` wrote for the patched RTL, at four or six threads. The trials and the review of the
-change (review table, R35 to R41) shaped the scripts of commit 71e129e, which run r25 ran.
+change (review table, R35 to R41) shaped the scripts of commit 245f3d1, which run r25 ran.
 
 Netlist change
 ==============
@@ -72,12 +72,25 @@ Failures and fixes
        inputs beside them: ``[ERROR DRT-1231] Pin u_pi.s4_valid$_DFF_PN0_/SCD does not have access
        point``.
      - Antennas are repaired after detailed routing, as in release 1.2's ECO.
+   * - ``mute3``
+     - Sign-off on the result (``--only logic,timing,layout``) found the new nets without wires:
+       ``fail slow_1p08V_125C: 318 of 67355 loaded nets have no or partial parasitics (unrouted or
+       open?): eco_mute_net_2, ...``. Incremental global routing reroutes a net only when its pins
+       differ from those it saw when it started, and the netlist step had made its changes in another
+       session, so the new nets got no guides and the touched ones kept release 1.2's.
+     - One pin of each changed net is held off while incremental routing starts and connected again
+       after it. A trial of the global routing alone then rerouted 310 of 310 such nets. The route step
+       now stops on a changed net without a wire (commit 245f3d1).
 
 Result of ``mute3``
 ===================
 
-The last trial ran the scripts of commit 71e129e from placement on, with the netlist of the commit before
-it, which joined a scan enable through a fanout buffer where the release run finds a net with room.
+The third trial ran the scripts of commit 71e129e from placement on, with the netlist of the commit before
+it, which joined a scan enable through a fanout buffer where the release run finds a net with room. Its
+own check passed because the new nets had no parasitics at all, so the figures below for ``mute3`` are
+not valid for the new nets, and sign-off's parasitics check failed on it. The other checks of that
+sign-off run passed: size, structure, crossings, antenna, placement, grid, equivalence, frozen (with
+the 15 removed gates and 3 new clock sinks named), electrical, slack and corners.
 
 ::
 
