@@ -19,6 +19,20 @@ for comparison is named as such. The outline of release 1.0 stays selectable wit
 its figures are those of release 1.0 (run r12, commit c17782e), as given in the run record r12 release
 1.0.
 
+Release 1.3
+===========
+
+Release 1.3 adds the drive mute of the interface specification (section Drive mute) to release 1.2 by a
+functional ECO on its routed database. Its pins, outline, abstract and clock entry are release 1.2's,
+and its LEF is release 1.2's byte for byte (run r26). It contains 56,309 logic cells and 4,932 flops,
+three of them new, each in a scan chain of its own clock, so three chains are one flop longer. The
+controller must restart the loop after a mute as the interface specification describes. The timing
+models of release 1.3 differ from release 1.2's on most ports (``runs/r26_models.txt``): the
+``apb_paddr`` inputs need up to 0.36 ns more setup at the slow corner, and the drive ports' clock to
+output moves by -104 to +165 ps. Take release 1.3's models with its LEF. Release 1.3 is not signed off
+(run r26 misses setup on one new path by 0.116 ns), and the figures of this guide that do not name run
+r26 are release 1.2's.
+
 Outline
 =======
 

@@ -1483,5 +1483,10 @@ routing are those of run r13.
      - r12, r18, r23
    * - Power on the workload, typical corner
      - 103.3 mW budget for release 1.2, 111.0 mW goal
-     - 120.4 mW, compact outline 120.5 mW; release 1.2 101.33 mW
-     - r12, r18, r23
+     - 120.4 mW, compact outline 120.5 mW; release 1.2 101.33 mW; release 1.3 101.43 mW
+     - r12, r18, r23, r26
+   * - Drive mute ECO on release 1.2's database
+     - no cell of release 1.2 moves
+     - 442 cells added, 15 removed, 0 resized, 0 moved, 979 nets rerouted; setup -0.116 ns on the new
+       ``rb_data[7]`` cone and +0.136 ns on release 1.2's worst path, so release 1.3 is not signed off
+     - r26

@@ -227,6 +227,33 @@ that gives the figure.
      - 0
      - 0 (main rules)
      - 917,573 (ECO, fill excluded)
+   * - r24
+     - 28677a2 to 71e129e, a copy of r23's build folder
+     - trials of the drive mute ECO on r23's ``7_eco``; sign-off of the third without DRC and LVS
+     - +3.73 through new cells (ECO's view, new nets unrouted)
+     - not kept
+     - +0.095 through new cells (first trial)
+     - --
+     - not judged
+     - not kept
+   * - r25
+     - ea8e076 for release 1.2's stages from an empty build folder, then 245f3d1
+     - ``make eco-gds``, then ``make signoff`` of release 1.3; SIGNOFF FAIL on slew
+     - +0.034 routed (release 1.2's worst path)
+     - not kept
+     - +0.062 (fast, both modes)
+     - --
+     - 0 (main rules)
+     - 920,262
+   * - r26
+     - 6e2d9a7, r25's build folder
+     - ``make signoff`` of release 1.3 (mute ECO, GDS, sign-off, own checks); SIGNOFF FAIL on one setup path
+     - -0.116 routed (new ``rb_data[7]`` cone), +0.136 on release 1.2's worst path
+     - not kept
+     - +0.064 (fast, both modes)
+     - --
+     - 0 (main rules)
+     - 921,405
 
 Records of the runs that decided something:
 
@@ -272,11 +299,21 @@ Records of the runs that decided something:
   and the ECO trials that leave its power recovery off.
 * `r23 release 1.2 <r23_release.rst>`_: release 1.2 from one ``make signoff`` at 101.33 mW, its release
   sign-off, release 1.1 against 1.2, the views and their sums.
+* `r24 trials of the drive mute ECO <r24_mute_trials.rst>`_: the list of changed registers, the repairs
+  kept to the new nets, the antennas after routing, and the new nets that incremental routing left
+  without wires.
+* `r25 first sign-off of the drive mute ECO <r25_first_mute_signoff.rst>`_: slew at three drive registers,
+  and release 1.2's worst path slowed by the cones' loads.
+* `r26 release 1.3 <r26_mute_release.rst>`_: release 1.3 from ``make signoff``, SIGNOFF FAIL on one path of
+  the new ``rb_data[7]`` cone, the frozen and equivalence figures, release 1.2 against 1.3.
 
 Generated files: ``signoff.csv`` is written by ``signoff run --record``, its ``llrf`` rows with
-``signoff/llrf.toml`` (run r12) and its ``llrf-compact`` rows with ``signoff/llrf_compact.toml`` (run r23;
-run r18's are at commit 547a367),
-and sign-off's record check compares later runs with them. ``layout.png`` is drawn by ``make picture`` and
-``routed.png`` by ``make routed-picture``, both from the r23 database, and the ``*_excerpts.txt`` files by
-``scripts/run_excerpts.py`` from the sign-off folder and the log of ``make checks`` of their run, and the
+``signoff/llrf.toml`` (run r12), its ``llrf-compact`` rows with ``signoff/llrf_compact.toml`` (run r23;
+run r18's are at commit 547a367) and its ``llrf-mute`` rows with ``signoff/llrf_mute.toml`` (run r26, whose
+sign-off failed),
+and sign-off's record check compares later runs with them. ``layout.png`` is drawn by ``make picture``,
+with the cells of the drive mute ECO marked, and ``routed.png`` by ``make routed-picture``, both from the
+r26 database. The ``*_excerpts.txt`` files are written by ``scripts/run_excerpts.py`` from the sign-off
+folder and the log of ``make checks`` of their run, with the build folder's paths cut to the repository's,
+``r26_models.txt`` by ``scripts/compare_models.py`` from the timing models of release 1.2 and 1.3, and the
 ``*_power.txt`` files by ``scripts/power_report.py`` (``make power-report``) from their run's sign-off folder.

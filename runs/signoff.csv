@@ -29,3 +29,18 @@ llrf-compact,setup_slack_ns,0.254422
 llrf-compact,synth_cells,113958
 llrf-compact,timed_endpoints,30032
 llrf-compact,wire_length_um,3.31329e+06
+llrf-mute,bench_drive_per_kcycle,1000
+llrf-mute,bench_latency_cycles,9
+llrf-mute,cell_area_um2,921405
+llrf-mute,core_area_um2,2.70476e+06
+llrf-mute,die_area_um2,2.83594e+06
+llrf-mute,excepted_endpoints,13627
+llrf-mute,exceptions,28
+llrf-mute,hold_slack_ns,0.063636
+llrf-mute,max_delays_ns,76.333
+llrf-mute,period_ns,8.333
+llrf-mute,power_mw,101.43
+llrf-mute,setup_slack_ns,-0.11648
+llrf-mute,synth_cells,113948
+llrf-mute,timed_endpoints,30052
+llrf-mute,wire_length_um,3.35919e+06

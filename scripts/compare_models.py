@@ -117,9 +117,23 @@ def main():
             if abs(change) >= args.threshold:
                 moved.append((name, f"{key[2]} from {key[0]} ({key[1]}) {change * 1000:+.1f} ps", change))
 
-    ports = sorted({name for name, _, _ in moved})
-    for name, what, _ in moved:
-        print(f"MOVED {name}: {what}")
+    # One line a port: its largest change and how many of its tables moved
+    ports = {}
+    for name, what, change in moved:
+        entry = ports.setdefault(name, {"largest": None, "tables": 0, "other": []})
+        if change:
+            entry["tables"] += 1
+            if entry["largest"] is None or abs(change) > abs(entry["largest"][0]):
+                entry["largest"] = (change, what)
+        else:
+            entry["other"].append(what)
+    for name in sorted(ports):
+        entry = ports[name]
+        parts = []
+        if entry["largest"] is not None:
+            parts.append(f"largest {entry['largest'][1]}, {entry['tables']} tables moved")
+        parts.extend(entry["other"])
+        print(f"MOVED {name}: {'; '.join(parts)}")
     print(f"compare models: {len(ports)} of {len(new)} ports moved by {args.threshold * 1000:.1f} ps or more", flush=True)
 
 
