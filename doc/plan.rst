@@ -1398,15 +1398,19 @@ it on release 1.2's routed database ``7_eco`` in these steps, each of which writ
    three new ones (``u_apb.staged_control[5]``, ``u_config.cfg_fault_mute``, ``u_capture.muted``) and
    those whose next state the patch changes, listed in ``eco/fault_mute.registers``: the 32 drive
    registers, ``u_apb.apb_prdata[5]`` and ``u_config.rb_data[7]``. Gates that then drive nothing are
-   removed. Each new register is a scan flop on the reset net and clock leaf of the nearest register of its
-   clock and reset, where the leaf has fewer than eight sinks, and is stitched into that register's chain
-   just ahead of it (``8_1_netlist``).
-#. Legalize the new cells next to the centre of the cells they connect, with every cell of release 1.2
-   locked, and stop if any of them moved (``8_2_place``).
-#. Repair slew, load and setup on the nets that new cells drive, with every other cell and net marked
-   don't-touch, and stop if a cell of release 1.2 changed size (``8_3_repair``).
+   removed. Each new register is a scan flop on the nearest leaf buffer of its clock that drives fewer than eight
+   sinks, within 30 um of it, takes its reset and scan enable from a nearby register of the same clock and
+   reset, and is stitched into the chain just ahead of the nearest such register (``8_1_netlist``).
+#. Legalize the new cells, each next to the centre of the cells it connects and the gate that drives a
+   register's D pin beside that register, with every cell of release 1.2 locked, and stop if any of them
+   moved (``8_2_place``).
+#. Give each net of release 1.2 that gained loads a buffer beside its driver that takes them, so that
+   release 1.2's paths see one short extra load. Then repair slew, load and setup on the nets that new
+   cells drive, with every other cell and net marked don't-touch, and stop if a cell of release 1.2
+   changed size (``8_3_repair``).
 #. Route again every net on a new cell and every net that gained or lost a pin, with the flow's layers and
-   capacities, repair antennas and fill (``8_4_route``).
+   capacities, repair antennas and fill (``8_4_route``). One pin of each such net is held off while
+   incremental routing starts, because the router reroutes only nets whose pins it saw change.
 #. Extract, time both modes at both corners, and stop unless setup, hold and shift hold keep release 1.1's
    margins and no slew or load limit is broken (``8_mute``).
 
