@@ -16,14 +16,12 @@ SIGNOFF_CONFIG := signoff/llrf$(if $(filter compact,$(OUTLINE)),_compact).toml
 SIGNOFF_NAME := llrf$(if $(filter compact,$(OUTLINE)),-compact)
 
 # Release
-# Main builds release 1.3 on the compact outline: release 1.2's flow and
-# ECO, then the drive mute as a functional ECO (mk/mute.mk), signed off by
-# its own configuration. SIGNOFF_CONFIG stays release 1.2's, whose flow the
-# ECO parasitics and the early check judge. OUTLINE=base builds release 1.0.
-RELEASE_CONFIG := $(if $(filter compact,$(OUTLINE)),signoff/llrf_mute.toml,$(SIGNOFF_CONFIG))
-RELEASE_NAME := $(if $(filter compact,$(OUTLINE)),llrf-mute,$(SIGNOFF_NAME))
-RELEASE_STAGE := $(if $(filter compact,$(OUTLINE)),8_mute,7_eco)
-RELEASE_GOAL := $(if $(filter compact,$(OUTLINE)),mute-gds,eco-gds)
+# Main builds release 1.4 on the compact outline, and OUTLINE=base builds
+# release 1.0. Release 1.3's drive mute ECO (eco/) runs at its own commit.
+RELEASE_CONFIG := $(SIGNOFF_CONFIG)
+RELEASE_NAME := $(SIGNOFF_NAME)
+RELEASE_STAGE := 7_eco
+RELEASE_GOAL := eco-gds
 OUTLINE_FILE := flow/outline_$(OUTLINE).mk
 
 WORK := $(CURDIR)/$(BUILD)/flow
@@ -249,7 +247,7 @@ power-sources:
 cases:
 	python3 model/gen_cases.py
 
-bench: $(if $(filter compact,$(OUTLINE)),mute-rtl)
+bench:
 	signoff run -j $(NUM_CORES) $(RELEASE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
 
 # Continuous integration
@@ -267,11 +265,8 @@ ci-model:
 	diff -r build/cases-check tests/cases
 	for doc in doc/*.rst; do python3 -m docutils --halt=warning $$doc /dev/null || exit 1; done
 
-ci-function: $(if $(filter compact,$(OUTLINE)),mute-rtl)
+ci-function:
 	signoff run -j 4 $(RELEASE_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
-ifeq ($(OUTLINE),compact)
-	signoff run -j 4 signoff/llrf_mute_function.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-function
-endif
 
 # Power of a flow stage on the workload
 # The activity is that of a sign-off run of the same RTL, since sign-off
@@ -333,8 +328,6 @@ sram-pins-fault:
 # adds the macro names and a legend under the die.
 PICTURE_DB ?= $(SIGNOFF_DB)
 PICTURE ?= runs/layout.png
-# The cells of the drive mute ECO are marked in its database's picture.
-PICTURE_MARKS ?= $(if $(filter %/8_mute.odb,$(PICTURE_DB)),$(RESULTS)/8_1_netlist.changes $(RESULTS)/8_3_repair.cells)
 
 .PHONY: picture
 picture:
@@ -457,7 +450,6 @@ SIGNOFF_FLAGS ?= $(if $(RELEASE),--release,--record)
 signoff: $(RELEASE_GOAL)
 	@status=0; \
 	signoff run -j $(NUM_CORES) $(RELEASE_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(if $(filter compact,$(OUTLINE)),$(MAKE) --no-print-directory mute-function || status=1;) \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 

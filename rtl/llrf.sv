@@ -156,6 +156,7 @@ module llrf #(
   logic        cfg_ff_enable;
   logic        cfg_ff_learn;
   logic        cfg_polar_enable;
+  logic        cfg_fault_mute;
   logic [15:0] cfg_setpoint_i;
   logic [15:0] cfg_setpoint_q;
   logic [15:0] cfg_kp_i;
@@ -266,6 +267,7 @@ module llrf #(
   logic [8:0]  sweep_address;
   logic        sweep_busy;
   logic        frozen;
+  logic        muted;
   logic [8:0]  capture_last0;
   logic [8:0]  capture_last1;
   logic        marker_overrun;
@@ -312,6 +314,7 @@ module llrf #(
     .cfg_ff_enable            (cfg_ff_enable),
     .cfg_ff_learn             (cfg_ff_learn),
     .cfg_polar_enable         (cfg_polar_enable),
+    .cfg_fault_mute           (cfg_fault_mute),
     .cfg_setpoint_i           (cfg_setpoint_i),
     .cfg_setpoint_q           (cfg_setpoint_q),
     .cfg_kp_i                 (cfg_kp_i),
@@ -349,6 +352,7 @@ module llrf #(
     .st_offset_error          (offset_error),
     .st_marker_overrun        (marker_overrun),
     .st_polar_hold            (polar_hold),
+    .st_muted                 (muted),
     .st_turn_offset           (turn_offset),
     .st_position              (position),
     .st_turn_length           (cfg_turn_length),
@@ -646,6 +650,7 @@ module llrf #(
     .polar_c_i       (polar_c_i),
     .polar_c_q       (polar_c_q),
     .cfg_drive_limit (cfg_drive_limit),
+    .mute            (muted),
     .s6_valid        (s6_valid),
     .s6_drive_i      (s6_drive_i),
     .s6_drive_q      (s6_drive_q),
@@ -672,7 +677,9 @@ module llrf #(
     .cap1_data   ({drive_i, drive_q, s9_kly_i, s9_kly_q}),
     .fault_pulse (fault_pulse),
     .rearm_pulse (cmd_rearm_pulse),
+    .fault_mute  (cfg_fault_mute),
     .frozen      (frozen),
+    .muted       (muted),
     .last0       (capture_last0),
     .last1       (capture_last1),
     .rd_pulse    (cap_rd_pulse),

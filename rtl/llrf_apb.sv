@@ -72,7 +72,7 @@ module llrf_apb (
   localparam logic [13:0] WORD_POSITION          = 14'h045;
 
   // Writable bits of the registers with reserved fields
-  localparam logic [9:0]  CONTROL_MASK      = 10'b11_0001_1111;
+  localparam logic [9:0]  CONTROL_MASK      = 10'b11_0011_1111;
   localparam logic [11:0] COMB_CONFIG_MASK  = 12'hF7F;
   localparam logic [31:0] POLAR_CONFIG_MASK = 32'hFFFF_007F;
 

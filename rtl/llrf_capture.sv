@@ -11,7 +11,9 @@ module llrf_capture (
   input  logic [63:0] cap1_data,
   input  logic        fault_pulse,
   input  logic        rearm_pulse,
+  input  logic        fault_mute,
   output logic        frozen,
+  output logic        muted,
   output logic [8:0]  last0,
   output logic [8:0]  last1,
   input  logic        rd_pulse,
@@ -29,6 +31,17 @@ module llrf_capture (
       frozen <= 1'b1;
     end else if (rearm_pulse) begin
       frozen <= 1'b0;
+    end
+  end
+
+  // Mute the drive on a fault until the buffers are released
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      muted <= 1'b0;
+    end else if (fault_pulse & fault_mute) begin
+      muted <= 1'b1;
+    end else if (rearm_pulse & ~fault_pulse) begin
+      muted <= 1'b0;
     end
   end
 

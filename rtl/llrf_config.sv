@@ -33,6 +33,7 @@ module llrf_config (
   output logic        cfg_ff_enable,
   output logic        cfg_ff_learn,
   output logic        cfg_polar_enable,
+  output logic        cfg_fault_mute,
   output logic [15:0] cfg_setpoint_i,
   output logic [15:0] cfg_setpoint_q,
   output logic [15:0] cfg_kp_i,
@@ -70,6 +71,7 @@ module llrf_config (
   input  logic        st_offset_error,
   input  logic        st_marker_overrun,
   input  logic        st_polar_hold,
+  input  logic        st_muted,
   input  logic [9:0]  st_turn_offset,
   input  logic [8:0]  st_position,
   input  logic [9:0]  st_turn_length,
@@ -173,6 +175,7 @@ module llrf_config (
       cfg_ff_enable <= 1'b0;
       cfg_ff_learn <= 1'b0;
       cfg_polar_enable <= 1'b0;
+      cfg_fault_mute <= 1'b0;
       cfg_setpoint_i <= 16'd0;
       cfg_setpoint_q <= 16'd0;
       cfg_kp_i <= 16'd0;
@@ -202,6 +205,7 @@ module llrf_config (
       cfg_ff_enable <= staged_control[2];
       cfg_ff_learn <= staged_control[3];
       cfg_polar_enable <= staged_control[4];
+      cfg_fault_mute <= staged_control[5];
       cfg_setpoint_i <= staged_setpoint[15:0];
       cfg_setpoint_q <= staged_setpoint[31:16];
       cfg_kp_i <= staged_kp[15:0];
@@ -267,7 +271,7 @@ module llrf_config (
 
   always_comb begin
     case (serve_word)
-      WORD_STATUS:           status_data = {25'd0, st_polar_hold, st_marker_overrun, st_offset_error, st_sweep_busy, st_frozen, st_armed, st_aligned};
+      WORD_STATUS:           status_data = {24'd0, st_muted, st_polar_hold, st_marker_overrun, st_offset_error, st_sweep_busy, st_frozen, st_armed, st_aligned};
       WORD_TURN_OFFSET:      status_data = {22'd0, st_turn_offset};
       WORD_CAPTURE_LAST:     status_data = {7'd0, st_capture_last1, 7'd0, st_capture_last0};
       WORD_POLAR_CORRECTION: status_data = {st_polar_c_q, st_polar_c_i};

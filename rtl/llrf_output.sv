@@ -6,6 +6,7 @@ module llrf_output (
   input  logic [15:0] polar_c_i,
   input  logic [15:0] polar_c_q,
   input  logic [14:0] cfg_drive_limit,
+  input  logic        mute,
   input  logic        s6_valid,
   input  logic [15:0] s6_drive_i,
   input  logic [15:0] s6_drive_q,
@@ -128,8 +129,8 @@ module llrf_output (
       s9_position <= 9'd0;
     end else begin
       drive_valid <= s8_valid;
-      drive_i <= s8_drive_i;
-      drive_q <= s8_drive_q;
+      drive_i <= mute ? 16'd0 : s8_drive_i;
+      drive_q <= mute ? 16'd0 : s8_drive_q;
       s9_kly_i <= s8_kly_i;
       s9_kly_q <= s8_kly_q;
       s9_position <= s8_position;

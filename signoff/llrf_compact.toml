@@ -27,3 +27,9 @@ max = 2837000
 [[goal]]
 figure = "power_mw"
 max = 111.0
+
+# Drive mute bench
+[[extra_bench]]
+top = "llrf_mute_tb"
+files = ["tb/llrf_mute_tb.sv"]
+plusargs = ["+test=mute", "+test=edges", "+test=resets", "+test=restart", "+test=clear", "+test=faults"]

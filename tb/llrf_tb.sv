@@ -1094,7 +1094,7 @@ module llrf_tb;
   } register_t;
 
   register_t staged [17] = '{
-    '{A_CONTROL, 32'h0000_001F, 32'h0},
+    '{A_CONTROL, 32'h0000_003F, 32'h0},
     '{A_SETPOINT, 32'hFFFF_FFFF, 32'h0},
     '{A_KP, 32'hFFFF_FFFF, 32'h0},
     '{A_KI, 32'hFFFF_FFFF, 32'h0},
@@ -1167,7 +1167,7 @@ module llrf_tb;
     end
     apb_write(A_CONTROL, 32'hFFFF_FCFF);
     apb_read(A_CONTROL, value);
-    check(value == 32'h1F, $sformatf("CONTROL reads %h", value));
+    check(value == 32'h3F, $sformatf("CONTROL reads %h", value));
     apb_write(A_CONTROL, 32'h0000_0015, 4'h1);
     apb_read(A_CONTROL, value);
     check(value == 32'h15, $sformatf("CONTROL reads %h after byte write", value));
@@ -1750,6 +1750,7 @@ module llrf_tb;
     int waits;
     int offset;
     int offset_before;
+    int align_cycle;
     int boundary;
     int last0;
     watchdog_ns = 8.0e5;
@@ -1815,13 +1816,22 @@ module llrf_tb;
     check(last0 - wrap_position(strobe_cycles[0], TURN) >= -2 && last0 - wrap_position(strobe_cycles[0], TURN) <= 10,
           $sformatf("freeze at position %0d after a fault in cycle %0d", last0, strobe_cycles[0]));
     expect_status(ST_FROZEN, 1, "frozen");
+    // The reset cleared the alignment, so this marker is ignored
     send_events_now(CODE_MARKER);
     wait_cycles(30);
     read_offset(offset);
-    check(offset >= signed_offset(strobe_cycles[0] + 2, TURN) && offset <= signed_offset(strobe_cycles[0] + 10, TURN),
-          $sformatf("offset %0d for a marker in cycle %0d", offset, strobe_cycles[0]));
+    check(offset == 0, $sformatf("offset %0d for a marker in cycle %0d before the first alignment", offset, strobe_cycles[0]));
+    expect_status(ST_OFFSET_ERROR, 0, "offset_error");
     configure_resets_set(32'h0000_0800, TURN);
     rearm();
+
+    // Align the counter, so that the markers below are compared
+    apb_write(A_CONTROL, 32'h101);
+    commit();
+    send_events_now(CODE_MARKER);
+    align_cycle = strobe_cycles[0];
+    wait_cycles(30);
+    expect_status(ST_ALIGNED, 1, "aligned");
 
     // rst_evt_n alone after odd and even marker counts
     for (int count = 1; count <= 2; count++) begin
@@ -1857,15 +1867,22 @@ module llrf_tb;
       send_events(CODE_MARKER, CODE_FAULT, 0, 2);
       wait_cycles(30);
       read_offset(offset);
-      check(offset >= signed_offset(strobe_cycles[0] + 2, TURN) && offset <= signed_offset(strobe_cycles[0] + 10, TURN),
-            $sformatf("offset %0d for a marker in the first evt cycle, cycle %0d", offset, strobe_cycles[0]));
+      check(signed_offset(offset - strobe_cycles[0] + align_cycle, TURN) >= -8 && signed_offset(offset - strobe_cycles[0] + align_cycle, TURN) <= 8,
+            $sformatf("offset %0d for a marker in the first evt cycle, cycle %0d, aligned by a marker in cycle %0d", offset, strobe_cycles[0], align_cycle));
       apb_read(A_CAPTURE_LAST, value);
       last0 = value[8:0];
-      check(last0 - wrap_position(strobe_cycles[1], TURN) >= -2 && last0 - wrap_position(strobe_cycles[1], TURN) <= 10,
-            $sformatf("freeze at position %0d after a fault in cycle %0d", last0, strobe_cycles[1]));
+      check(signed_offset(last0 - strobe_cycles[1] + align_cycle, TURN) >= -12 && signed_offset(last0 - strobe_cycles[1] + align_cycle, TURN) <= 8,
+            $sformatf("freeze at position %0d after a fault in cycle %0d, aligned by a marker in cycle %0d", last0, strobe_cycles[1], align_cycle));
       rearm();
       $display("resets: evt reset after %0d markers, no phantom event", count);
     end
+
+    // Return to the free-running count that the rest of this run assumes
+    pulse_dsp_reset(8);
+    wait_cycle(0);
+    configure_resets_set(32'h0000_0800, TURN);
+    commit();
+    wait_cycles(300);
 
     // rst_apb_n alone during a readback and with events flowing
     fork
