@@ -151,7 +151,7 @@ module llrf_apb (
   logic commit_cancelled;
 
   logic commit_start;
-  assign commit_start = apb_pwdata[0] & apb_pstrb[0];
+  assign commit_start = apb_pwdata[0];
 
   // Sort the access into errors, local accesses and readbacks
   logic write_error;
