@@ -285,6 +285,23 @@ module llrf_apb (
     end
   end
 
+  // Apply a staged write at the edge that completes its access
+  // The decision is taken at the setup edge, with the response, and held in a
+  // register that rst_apb_n clears, so that an access which the reset meets
+  // leaves the staged registers alone.
+  logic write_accepted;
+  logic write_complete;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_accepted <= 1'b0;
+    end else begin
+      write_accepted <= write_staged;
+    end
+  end
+
+  assign write_complete = write_accepted & apb_psel & apb_penable & apb_pwrite;
+
   // Staged registers, cleared only at power-up
   logic [31:0] written;
   assign written = merge_bytes(local_data, apb_pwdata, apb_pstrb);
@@ -313,58 +330,58 @@ module llrf_apb (
       staged_turn_length <= 10'd480;
     end else begin
       // Drop the command bits once the commit has been taken
-      if (write_staged & (word == WORD_CONTROL)) begin
+      if (write_complete & (word == WORD_CONTROL)) begin
         staged_control <= written[9:0] & CONTROL_MASK;
       end else if (clear_commands) begin
         staged_control[9:8] <= 2'b00;
       end
 
-      if (write_staged & (word == WORD_SETPOINT)) begin
+      if (write_complete & (word == WORD_SETPOINT)) begin
         staged_setpoint <= written;
       end
-      if (write_staged & (word == WORD_KP)) begin
+      if (write_complete & (word == WORD_KP)) begin
         staged_kp <= written;
       end
-      if (write_staged & (word == WORD_KI)) begin
+      if (write_complete & (word == WORD_KI)) begin
         staged_ki <= written;
       end
-      if (write_staged & (word == WORD_COMB_GAIN)) begin
+      if (write_complete & (word == WORD_COMB_GAIN)) begin
         staged_comb_gain <= written;
       end
-      if (write_staged & (word == WORD_COMB_COEF01)) begin
+      if (write_complete & (word == WORD_COMB_COEF01)) begin
         staged_comb_coef01 <= written;
       end
-      if (write_staged & (word == WORD_COMB_COEF23)) begin
+      if (write_complete & (word == WORD_COMB_COEF23)) begin
         staged_comb_coef23 <= written;
       end
-      if (write_staged & (word == WORD_COMB_COEF4)) begin
+      if (write_complete & (word == WORD_COMB_COEF4)) begin
         staged_comb_coef4 <= written[15:0];
       end
-      if (write_staged & (word == WORD_COMB_CONFIG)) begin
+      if (write_complete & (word == WORD_COMB_CONFIG)) begin
         staged_comb_config <= written[11:0] & COMB_CONFIG_MASK;
       end
-      if (write_staged & (word == WORD_FF_GAIN)) begin
+      if (write_complete & (word == WORD_FF_GAIN)) begin
         staged_ff_gain <= written;
       end
-      if (write_staged & (word == WORD_FF_CONFIG)) begin
+      if (write_complete & (word == WORD_FF_CONFIG)) begin
         staged_ff_config <= written[6:0];
       end
-      if (write_staged & (word == WORD_POLAR_GAIN)) begin
+      if (write_complete & (word == WORD_POLAR_GAIN)) begin
         staged_polar_gain <= written;
       end
-      if (write_staged & (word == WORD_POLAR_CONFIG)) begin
+      if (write_complete & (word == WORD_POLAR_CONFIG)) begin
         staged_polar_config <= written & POLAR_CONFIG_MASK;
       end
-      if (write_staged & (word == WORD_POLAR_AMP_LIMIT)) begin
+      if (write_complete & (word == WORD_POLAR_AMP_LIMIT)) begin
         staged_polar_amp_limit <= written;
       end
-      if (write_staged & (word == WORD_POLAR_PHASE_LIMIT)) begin
+      if (write_complete & (word == WORD_POLAR_PHASE_LIMIT)) begin
         staged_polar_phase_limit <= written[14:0];
       end
-      if (write_staged & (word == WORD_DRIVE_LIMIT)) begin
+      if (write_complete & (word == WORD_DRIVE_LIMIT)) begin
         staged_drive_limit <= written[14:0];
       end
-      if (write_staged & (word == WORD_TURN_LENGTH)) begin
+      if (write_complete & (word == WORD_TURN_LENGTH)) begin
         staged_turn_length <= written[9:0];
       end
     end
