@@ -246,23 +246,25 @@ module llrf_polar (
     end
   end
 
-  // Apply the lower bound first, so the upper bound wins when they cross
+  // Bound the full-width sum, the upper bound last so that it wins when they cross
   logic signed [25:0] amp_low;
   logic signed [25:0] amp_high;
+  logic signed [25:0] amp_bounded;
   logic [23:0]        amp_clamped;
   assign amp_low = $signed({2'b00, amp_min, 8'd0});
   assign amp_high = $signed({2'b00, amp_max, 8'd0});
 
   always_comb begin
-    if (amp_total < amp_low) begin
-      amp_clamped = amp_low[23:0];
-    end else begin
-      amp_clamped = amp_total[23:0];
+    amp_bounded = amp_total;
+    if (amp_bounded < amp_low) begin
+      amp_bounded = amp_low;
     end
-    if ($signed({2'b00, amp_clamped}) > amp_high) begin
-      amp_clamped = amp_high[23:0];
+    if (amp_bounded > amp_high) begin
+      amp_bounded = amp_high;
     end
   end
+
+  assign amp_clamped = amp_bounded[23:0];
 
   logic signed [25:0] phase_high;
   logic signed [25:0] phase_low;
