@@ -33,7 +33,7 @@ module llrf_turn (
   assign align = turn_marker_pulse & armed;
   assign turn_boundary = wrap | align;
 
-  // Compare later markers, offset in (-len/2, len/2]
+  // Compare the markers after the first alignment, offset in (-len/2, len/2]
   logic [9:0] half_length;
   logic [9:0] offset;
   logic       offset_large;
@@ -75,7 +75,7 @@ module llrf_turn (
       if (align) begin
         aligned <= 1'b1;
       end
-      if (turn_marker_pulse && !armed) begin
+      if (turn_marker_pulse && aligned && !armed) begin
         turn_offset <= offset;
         if (offset_large) begin
           offset_error <= 1'b1;
