@@ -225,6 +225,18 @@ module llrf_feedforward (
   logic [31:0]        table_rdata_q;
   logic [31:0]        table_old_i;
   logic [31:0]        table_old_q;
+  logic               table_b_enable;
+  logic               table_b_write;
+  logic [8:0]         table_b_address;
+  logic [31:0]        table_write_data_i;
+  logic [31:0]        table_write_data_q;
+
+  // Take the entry from a write still in flight to the same address
+  // Two updates of one entry can meet when a commit changes Lf at a turn
+  // boundary, with the second read two edges after the first, one edge before
+  // the first write reaches the memory.
+  logic forward_write;
+  assign forward_write = table_b_write & (table_b_address == update_target2);
 
   // Register the selected operand, so the multipliers start from flops
   // Take the gain at the same edge, so a commit reaches the same samples as without the operand stage.
@@ -273,8 +285,8 @@ module llrf_feedforward (
       increment_i <= {increment_sum_i, 1'b0};
       increment_q <= {increment_sum_q, 1'b0};
       update_target3 <= update_target2;
-      table_old_i <= table_rdata_i;
-      table_old_q <= table_rdata_q;
+      table_old_i <= forward_write ? table_write_data_i : table_rdata_i;
+      table_old_q <= forward_write ? table_write_data_q : table_rdata_q;
     end
   end
 
@@ -293,12 +305,6 @@ module llrf_feedforward (
   endfunction
 
   // Drive port B with the sweep, else the update write, else the update read
-  logic        table_b_enable;
-  logic        table_b_write;
-  logic [8:0]  table_b_address;
-  logic [31:0] table_write_data_i;
-  logic [31:0] table_write_data_q;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_b_enable <= 1'b1;
