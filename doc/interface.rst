@@ -583,8 +583,9 @@ creates or repeats a transfer in another.
      - Probe samples are ignored and ``drive_*`` is 0. The first sample taken is sample 0 at cycle 0. A
        clear sweep runs and the shadows hold their reset values until the next commit. The freeze and
        the mute end
-     - Events are dropped until the ``clk_evt`` side sees the release, two or three ``clk_evt`` cycles
-       after cycle 0
+     - An event that ``clk_evt`` samples more than one ``clk_evt`` cycle before cycle 0 is dropped, one
+       sampled one ``clk_evt`` cycle or more after cycle 0 is handled, and one in between is dropped or
+       handled once
      - A pending commit is cancelled and a waiting readback ends with PSLVERR, unless ``clk_dsp`` had
        already served it. New commits and readbacks get PSLVERR until the APB side sees the release,
        two or three ``clk_apb`` cycles after cycle 0. Staged registers, ``ID`` and ``COMMIT`` work
