@@ -199,12 +199,15 @@ An event is a ``clk_evt`` cycle with ``evt_strobe`` high, and ``evt_code`` is re
      -
      - Dropped
 
-Events may come on consecutive ``clk_evt`` cycles, and each one is handled. A fault that arrives while
-an earlier fault is still crossing is merged with it, since the freeze is the same. A turn marker that
-arrives before the previous marker has been acknowledged, a few cycles later, is dropped and
-sets ``STATUS.marker_overrun``. The freeze and the alignment follow their event by the latency of the
-crossing, which varies by one cycle with the phase of the two clocks. You locate a fault in the capture
-buffers from ``CAPTURE_LAST``, and the turn counter reports an offset only when it exceeds one cycle.
+Events may come on consecutive ``clk_evt`` cycles, and each one is handled. Faults that arrive while an
+earlier fault is still crossing are taken once after it, so if a commit releases the buffers or changes
+``fault_mute`` in between, the later fault freezes released buffers again and is judged by the new
+``fault_mute``. A turn marker that arrives before the previous marker has been acknowledged, a few cycles
+later, is dropped and sets ``STATUS.marker_overrun``. Counting the first ``clk_dsp`` edge after the
+``clk_evt`` edge that samples an event as edge 0, a fault is taken (edge F) and a marker detected at edge 3
+or 4, and ``marker_overrun`` reads 1 from edge 1 or 2 after a dropped marker. You locate a fault in the
+capture buffers from ``CAPTURE_LAST``. ``TURN_OFFSET`` shows the offset of every compared marker, and
+``offset_error`` sets when one exceeds one cycle.
 
 Drive mute
 ==========
@@ -542,6 +545,10 @@ Where the order is free, either outcome is correct, and the testbench must accep
    * - Drive mute
      - Fault event, commit that changes ``fault_mute`` at the same edge
      - The fault is judged by the ``fault_mute`` in effect before the edge
+   * - Capture freeze, drive mute
+     - Fault held behind a crossing fault, commit that loads between the two
+     - The held fault is taken after the commit. It freezes released buffers again and is judged by the
+       new ``fault_mute``
    * - ``STATUS``, ``CAPTURE_LAST``, ``TURN_OFFSET``
      - Readback, change of the value
      - Order free. The read returns the value before or after the change, taken at one edge
@@ -611,9 +618,11 @@ Clock requirements
 
 ``clk_dsp`` must be locked to RF, because the turn counter wraps by itself once aligned. Its jitter must
 fit within the setup uncertainty of the clock constraints. ``clk_evt`` and ``clk_apb`` are asynchronous
-to it, and ``scan_clk`` runs only in ``shift``. The port budgets count from the mean clock arrival at the
-block's registers, which is the block's insertion delay after the ``clk_dsp`` pin. The chip's clock tree
-must therefore time the detector and DAC interface registers against that arrival.
+to it, and ``scan_clk`` runs only in ``shift``. Turn markers give offsets of at most 1 if ``clk_evt``
+samples them within a span of one ``clk_dsp`` period at the same place in every turn. The port budgets
+count from the mean clock arrival at the block's registers, which is the block's insertion delay after the
+``clk_dsp`` pin. The chip's clock tree must therefore time the detector and DAC interface registers
+against that arrival.
 
 Reset requirements
 ------------------

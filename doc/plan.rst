@@ -301,7 +301,8 @@ the feedforward tables needs.
 
 The position counter starts at P(0) = 0 and then counts P(n + 1) = P(n) + 1, wrapping to 0 when
 P(n) + 1 = len. A turn boundary is every edge at which the sample entering stage 1 gets position 0,
-whether by wrapping or by alignment. ``turn_parity`` starts at 0 and toggles at every boundary.
+whether by wrapping or by alignment. ``turn_parity`` is 0 in the turn that starts at cycle 0 and toggles
+at every boundary after it.
 
 The counter is aligned once to the ring's turn marker. An arm command, applied at a commit, sets
 ``armed``. The first turn marker detected in ``clk_dsp`` while armed aligns the counter. If it is detected
@@ -314,7 +315,8 @@ latency changed by a cycle.
 While aligned and not armed, each marker is compared instead. The offset is the position that free
 running gives the sample entering stage 1 at edge e + 1, as a signed value in (-len/2, len/2]. It is shown
 in ``TURN_OFFSET``, and an offset with magnitude above 1 sets the sticky ``offset_error`` flag. Markers
-that arrive before the first alignment are ignored.
+that arrive before the first alignment are ignored. An aligning marker leaves ``TURN_OFFSET`` unchanged,
+and ``aligned`` stays set while a new arm waits.
 
 Capture
 -------
