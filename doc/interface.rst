@@ -287,8 +287,9 @@ staged registers, and ``COMMIT`` ignores them. ``apb_prdata`` is 0 except in the
 read, and ``apb_pslverr`` is valid only with ``apb_pready``.
 
 Accesses to staged registers, ``ID`` and ``COMMIT`` complete without wait states, with ``apb_pready``
-high in the first access cycle. Readback registers and ``CAPTURE`` are served in ``clk_dsp``, so the slave
-holds ``apb_pready`` low until the data return. The number of wait states depends on the phase of the two
+high in the first access cycle, and so does an access that gets PSLVERR without being served in
+``clk_dsp``. Readback registers and ``CAPTURE`` are served in ``clk_dsp``, so the slave holds
+``apb_pready`` low until the data return. The number of wait states depends on the phase of the two
 clocks. It is at least two and at most 16, including the wait for the previous readback handshake to
 return to idle.
 
@@ -310,7 +311,7 @@ Errors
    * - Write to ``COMMIT`` with bit 0 set while the APB side sees the ``clk_dsp`` domain in reset
      - PSLVERR, no commit starts
    * - Read of a readback register or ``CAPTURE`` while the APB side sees the ``clk_dsp`` domain in reset
-     - PSLVERR without wait states, data 0
+     - PSLVERR, data 0
    * - Read of ``CAPTURE`` while the buffers are not frozen
      - PSLVERR, data 0
    * - ``rst_dsp_n`` asserted while a readback waits
@@ -347,7 +348,8 @@ power-up, when both ``rst_apb_n`` and ``rst_dsp_n`` are asserted. Readback value
    * - 16'h0008
      - ``COMMIT``
      - W, R
-     - Write [0] 1 starts a commit. Read [0] ``pending``, [1] ``done``, [2] ``cancelled``
+     - Write [0] 1 starts a commit, and a write with [0] clear has no effect. Read [0] ``pending``,
+       [1] ``done``, [2] ``cancelled``
      - 0
    * - 16'h0010
      - ``SETPOINT``
@@ -487,10 +489,12 @@ half of a change.
 #. Write the staged registers. Set ``CONTROL.arm`` to align the turn counter to the next turn marker, and
    ``CONTROL.capture_rearm`` to release frozen capture buffers.
 #. Write ``COMMIT`` with bit 0 set. ``pending`` sets, and ``done`` and ``cancelled`` clear.
-#. At the first turn boundary that comes three or more cycles after the request reaches ``clk_dsp``,
+#. The request reaches ``clk_dsp`` at the second ``clk_dsp`` edge after the ``clk_apb`` edge that
+   completes the ``COMMIT`` write. At the first turn boundary that comes three or more cycles after that,
    every shadow loads and the commands act. The acknowledge then returns to ``clk_apb``.
-#. The slave clears ``arm`` and ``capture_rearm`` in the staged ``CONTROL``, clears ``pending`` and sets
-   ``done``. Poll ``COMMIT`` until ``done`` reads 1. This takes at most one turn plus the two crossings.
+#. At the third ``clk_apb`` edge after the load, the slave clears ``arm`` and ``capture_rearm`` in the
+   staged ``CONTROL``, clears ``pending`` and sets ``done``. Poll ``COMMIT`` until ``done`` reads 1.
+   This takes at most one turn plus the two crossings.
 
 While ``pending`` is set the staged set stays stable. Reads of staged registers are answered as usual.
 If ``rst_dsp_n`` is asserted while a commit is pending, the commit is cancelled: ``pending`` clears,
@@ -558,7 +562,7 @@ Where the order is free, either outcome is correct, and the testbench must accep
    * - Shadow registers
      - Commit request, turn boundary
      - Order free. A request that reaches ``clk_dsp`` three or more cycles before a boundary edge loads
-       at that edge, otherwise at the next boundary
+       at that edge, otherwise at the next boundary. A boundary made by an alignment counts like a wrap
    * - Turn counter
      - Arm command, turn marker
      - Order free. A marker that reaches ``clk_dsp`` in the cycles of the commit itself may be compared

@@ -373,12 +373,11 @@ Configuration
 -------------
 
 Staged registers live in ``clk_apb`` and shadow registers in ``clk_dsp``. A commit request is held until
-the first turn boundary that comes three or more cycles after ``clk_dsp`` sees it. The load is decided
-that early so that a new turn length can start its clear sweep at the boundary itself. At that boundary
-edge b every shadow register loads from its staged register, and the arm and rearm commands are issued,
-which act at b + 1. A
-register that loads at edge e computes with the shadow values as they stand just before e, so registers
-that load at b + 1 and later use the new set.
+the first turn boundary that comes three or more cycles after ``clk_dsp`` sees it. Whether the turn
+length changes is decided that early, so that a new turn length can start its clear sweep at the boundary
+itself. At that boundary edge b every shadow register loads from its staged register, and the arm and
+rearm commands are issued, which act at b + 1. A register that loads at edge e computes with the shadow
+values as they stand just before e, so registers that load at b + 1 and later use the new set.
 
 Sample n takes each setting at one edge, given in the table below relative to its stage-1 edge n, and
 uses the new value when that edge is later than b. Most settings are taken in the stage that uses them.
