@@ -345,13 +345,14 @@ Release 1.3 adds the drive mute of ``CONTROL.fault_mute``. The capture unit keep
     stage 9   drive_i = muted ? 0 : d_i    drive_q = muted ? 0 : d_q
 
 The stage 9 register of the drive takes ``muted`` as it stands before its edge, so a fault taken at edge
-F zeroes the drive registered at F + 1 and later. Capture buffer 1 writes the word of sample n at edge
-n + 10, two edges after its stage 9 register, because the word passes the write register behind the clock
-gate first. The edge F writes nothing, so the last word in buffer 1 is that of sample F - 11 and the first
-muted drive is that of sample F - 7, four samples later. Driving the 32 output gates from a register of
-its own, rather than from the fault pulse, costs one cycle of that margin but lets the register sit
-beside the output stage, while the fault pulse comes from the crossing at the north edge. The interface
-specification, section Drive mute, gives the edges at the port and the restart of the loop.
+F zeroes the drive registered at F + 1 and later. Capture buffer 0 writes the word of sample n at edge
+n + 3 and buffer 1 at edge n + 10, two edges after the stage 2 and stage 9 registers, because each word
+passes the write register behind the clock gate first. The edge F writes nothing, so ``CAPTURE_LAST[8:0]``
+is P(F - 4), the last word in buffer 1 is that of sample F - 11 and the first muted drive is that of
+sample F - 7, four samples later. Driving the 32 output gates from a register of its own, rather than
+from the fault pulse, costs one cycle of that margin but lets the register sit beside the output stage,
+while the fault pulse comes from the crossing at the north edge. The interface specification, section
+Drive mute, gives the edges at the port and the restart of the loop.
 
 The mute leaves every loop register alone, so no path of the PI, comb, feedforward or polar loop changes.
 While the drive is muted the integrator keeps adding the increment of each valid sample and stops at the
@@ -580,16 +581,15 @@ the wrong positions. A clear sweep takes 512 cycles, in which port B of all four
 zero at addresses 0 to 511 in order and port A is idle. It starts:
 
 * at cycle 0 after a ``clk_dsp`` reset,
-* at an alignment that changed the count,
+* at an alignment that changed the count, from edge e + 2 for a marker detected at edge e,
 * at a turn boundary where the turn length in effect changes.
 
-A new trigger during a sweep restarts it at address 0. ``STATUS.sweep_busy`` is set while it runs. During
-the sweep the comb and feedforward terms are zero, learning is off, and the data path writes none of the
-four macros. Error-history writes resume with the first sample whose stage-2 edge follows the last sweep
-write. Comb-average and table writes resume with the first sample whose own stage-1 read (the comb average, and
-the table entry on port A) follows the sweep. A learning sample whose use read fell inside the sweep
-makes no table update, even though its update read on port B comes after the sweep.
-Every read that fell inside the sweep counts as zero.
+A sweep that starts at edge s writes address k at edge s + k. A new trigger during a sweep restarts it
+at address 0. ``STATUS.sweep_busy`` is set while it runs. The comb and feedforward terms are zero for
+samples s - 5 to s + 511. During the sweep learning is off and the data path writes none of the four
+macros. Error-history writes resume with sample s + 511, and comb-average and table writes with sample
+s + 512. A learning sample whose use read fell inside the sweep makes no table update, even though its
+update read on port B comes after the sweep. Every read that fell inside the sweep counts as zero.
 
 The capture buffers are not swept. They are overwritten within one turn.
 
