@@ -471,7 +471,10 @@ power-up, when both ``rst_apb_n`` and ``rst_dsp_n`` are asserted. Readback value
 
 Coefficients beyond ``COMB_TAPS`` are stored and read back but have no effect. The turn length in effect
 is ``TURN_LENGTH`` clamped to 256 to 512 with bit 0 cleared. ``POLAR_AMP_LIMIT`` resets to a maximum of
-1.5 and a minimum of 0.667, and ``POLAR_PHASE_LIMIT`` to 45 degrees.
+1.5 and a minimum of 0.667, and ``POLAR_PHASE_LIMIT`` to 45 degrees. If ``amp_min`` exceeds ``amp_max``,
+each update of the polar loop sets the amplitude to ``amp_max``. ``POLAR_STATE`` and ``STATUS.polar_hold``
+change at edge 512j + 423 of decimation period j, and ``POLAR_CORRECTION`` reads the correction that
+stage 7 uses, loaded at edge 512j + 511.
 
 A buffer 0 word holds ``{vsum_i, vsum_q, err_i, err_q}`` and a buffer 1 word
 ``{drive_i, drive_q, kly_i, kly_q}``, from bit 63 down. The word at address p belongs to the last sample

@@ -427,8 +427,9 @@ three taps, the samples from b - 3 to b + 8 can mix the previous and the new com
 applies to faults from b + 1 on.
 
 The polar settings taken in period j act on the correction of the next period, so a boundary late in a
-period reaches the correction one period later. Because Dp is compared with the
-period count at every edge, a boundary inside the klystron window can shorten, extend or restart it.
+period reaches the correction one period later. Because Dp is compared with the period count at every
+edge, a boundary that changes Dp inside the old or the new klystron window can shorten, extend or restart
+it. The update of that period then uses an unspecified a_k, and the next period is exact.
 
 A change of the turn length in effect at a boundary starts a clear sweep at that boundary.
 
