@@ -568,8 +568,8 @@ Where the order is free, either outcome is correct, and the testbench must accep
        at that edge, otherwise at the next boundary. A boundary made by an alignment counts like a wrap
    * - Turn counter
      - Arm command, turn marker
-     - Order free. A marker that reaches ``clk_dsp`` in the cycles of the commit itself may be compared
-       rather than used, and the next marker then aligns
+     - Order free. A marker that reaches ``clk_dsp`` in the cycles of the commit itself may be compared,
+       or ignored before the first alignment, rather than used, and the next marker then aligns
    * - Turn counter
      - Turn marker, change of turn length
      - Both start a clear sweep. A second trigger restarts the sweep at address 0

@@ -431,7 +431,9 @@ period reaches the correction one period later. Because Dp is compared with the 
 edge, a boundary that changes Dp inside the old or the new klystron window can shorten, extend or restart
 it. The update of that period then uses an unspecified a_k, and the next period is exact.
 
-A change of the turn length in effect at a boundary starts a clear sweep at that boundary.
+A change of the turn length in effect at a boundary starts a clear sweep at that boundary. At a boundary
+made by an alignment that changed the count, the alignment's own sweep serves instead, from the edge after
+the boundary.
 
 Pipeline and latency
 ====================
