@@ -222,7 +222,10 @@ the use read every cycle. Port B reads in cycles of one parity and writes in cyc
 a turn the updating samples are two cycles apart. Where ``turn_parity`` changes from 1 to 0, the samples
 at positions len - 1 and 0 both update and arrive in consecutive cycles, so the update pipeline must be
 able to hold one update for up to two cycles. The update of an entry always completes before that
-entry's next use read and before its next update.
+entry's next use read and before its next update. A commit that changes Lf at a boundary can give one
+entry two updates whose port B reads are two cycles apart, the second one cycle before the first write
+reaches the macro, so an update whose entry is being written on port B takes the write data in place of
+the read data.
 
 Polar loop
 ----------
