@@ -33,3 +33,9 @@ max = 111.0
 top = "llrf_mute_tb"
 files = ["tb/llrf_mute_tb.sv"]
 plusargs = ["+test=mute", "+test=edges", "+test=resets", "+test=restart", "+test=clear", "+test=faults"]
+
+# Register and loop rule bench
+[[extra_bench]]
+top = "llrf_rules_tb"
+files = ["tb/llrf_rules_tb.sv"]
+plusargs = ["+test=commit_strobe", "+test=amp_clamp", "+test=early_marker", "+test=apb_reset", "+test=ff_update"]

@@ -1,0 +1,653 @@
+// Verona-LLRF register and loop rule testbench
+
+`timescale 1ns/1ps
+
+module llrf_rules_tb;
+
+  localparam int HISTORY = 16384;
+  localparam int TURN = 480;
+
+  localparam logic [15:0] CODE_MARKER = 16'h0070;
+
+  localparam logic [15:0] A_CONTROL = 16'h0004;
+  localparam logic [15:0] A_COMMIT = 16'h0008;
+  localparam logic [15:0] A_KP = 16'h0014;
+  localparam logic [15:0] A_FF_GAIN = 16'h0030;
+  localparam logic [15:0] A_FF_CONFIG = 16'h0034;
+  localparam logic [15:0] A_POLAR_GAIN = 16'h0038;
+  localparam logic [15:0] A_POLAR_CONFIG = 16'h003C;
+  localparam logic [15:0] A_POLAR_AMP_LIMIT = 16'h0040;
+  localparam logic [15:0] A_DRIVE_LIMIT = 16'h0048;
+  localparam logic [15:0] A_TURN_LENGTH = 16'h004C;
+  localparam logic [15:0] A_STATUS = 16'h0100;
+  localparam logic [15:0] A_TURN_OFFSET = 16'h0104;
+  localparam logic [15:0] A_POLAR_CORRECTION = 16'h010C;
+  localparam logic [15:0] A_POLAR_STATE = 16'h0110;
+
+  localparam logic [31:0] PI_ENABLE = 32'h001;
+  localparam logic [31:0] FF_ENABLE = 32'h004;
+  localparam logic [31:0] FF_LEARN = 32'h008;
+  localparam logic [31:0] POLAR_ENABLE = 32'h010;
+  localparam logic [31:0] ARM = 32'h100;
+
+  localparam int ST_ALIGNED = 0;
+  localparam int ST_ARMED = 1;
+
+  // Ports
+  logic clk_dsp = 0;
+  logic clk_evt = 0;
+  logic clk_apb = 0;
+  logic scan_clk = 0;
+  logic rst_dsp_n = 1;
+  logic rst_evt_n = 1;
+  logic rst_apb_n = 1;
+  logic probe_valid = 0;
+  logic [15:0] probe_cav1_i = 0;
+  logic [15:0] probe_cav1_q = 0;
+  logic [15:0] probe_cav2_i = 0;
+  logic [15:0] probe_cav2_q = 0;
+  logic [15:0] probe_kly_i = 0;
+  logic [15:0] probe_kly_q = 0;
+  logic drive_valid;
+  logic [15:0] drive_i;
+  logic [15:0] drive_q;
+  logic evt_strobe = 0;
+  logic [15:0] evt_code = 0;
+  logic [15:0] apb_paddr = 0;
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [31:0] apb_pwdata = 0;
+  logic [3:0] apb_pstrb = 0;
+  logic [2:0] apb_pprot = 0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic test_mode = 0;
+  logic test_se = 0;
+  logic [7:0] test_si = 0;
+  logic [7:0] test_so;
+
+  llrf dut (
+    .clk_dsp(clk_dsp),
+    .rst_dsp_n(rst_dsp_n),
+    .clk_evt(clk_evt),
+    .rst_evt_n(rst_evt_n),
+    .clk_apb(clk_apb),
+    .rst_apb_n(rst_apb_n),
+    .scan_clk(scan_clk),
+    .probe_valid(probe_valid),
+    .probe_cav1_i(probe_cav1_i),
+    .probe_cav1_q(probe_cav1_q),
+    .probe_cav2_i(probe_cav2_i),
+    .probe_cav2_q(probe_cav2_q),
+    .probe_kly_i(probe_kly_i),
+    .probe_kly_q(probe_kly_q),
+    .drive_valid(drive_valid),
+    .drive_i(drive_i),
+    .drive_q(drive_q),
+    .evt_strobe(evt_strobe),
+    .evt_code(evt_code),
+    .apb_paddr(apb_paddr),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_pwdata(apb_pwdata),
+    .apb_pstrb(apb_pstrb),
+    .apb_pprot(apb_pprot),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .test_mode(test_mode),
+    .test_se(test_se),
+    .test_si(test_si),
+    .test_so(test_so)
+  );
+
+  // Run state
+  string test_name = "";
+  int errors = 0;
+  real period_dsp = 8.333;
+  real watchdog_ns = 1.0e5;
+  int strobe_cycle = 0;
+
+  // The reset release sets cycle to -3, so the third clk_dsp edge after it is cycle 0
+  int cycle = -100000;
+
+  // Constant probe of every run, valid in every cycle
+  logic signed [15:0] cav_i = 0;
+  logic signed [15:0] cav_q = 0;
+  logic signed [15:0] kly_i = 0;
+  logic signed [15:0] kly_q = 0;
+
+  // Drive registered at each cycle
+  logic obs_valid [HISTORY];
+  logic signed [15:0] obs_i [HISTORY];
+  logic signed [15:0] obs_q [HISTORY];
+
+  // Clocks with unrelated phases
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_dsp));
+    #1.3;
+    forever begin
+      clk_dsp = 1;
+      #(period_dsp / 2.0);
+      clk_dsp = 0;
+      #(period_dsp / 2.0);
+    end
+  end
+
+  initial begin
+    #0.37;
+    forever begin
+      clk_evt = 1;
+      #4.0;
+      clk_evt = 0;
+      #4.0;
+    end
+  end
+
+  initial begin
+    #2.9;
+    forever begin
+      clk_apb = 1;
+      #10.0;
+      clk_apb = 0;
+      #10.0;
+    end
+  end
+
+  initial begin
+    #5.3;
+    forever begin
+      scan_clk = 1;
+      #20.0;
+      scan_clk = 0;
+      #20.0;
+    end
+  end
+
+  always @(posedge clk_dsp) cycle = cycle + 1;
+
+  // Watchdog
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_ns) begin
+        $display("BENCH FAIL watchdog at %0t in %s", $realtime, test_name);
+        $finish;
+      end
+    end
+  end
+
+  task automatic fail(input string reason);
+    errors++;
+    if (errors <= 40) $display("BENCH FAIL %s: %s (cycle %0d, %0t)", test_name, reason, cycle, $realtime);
+  endtask
+
+  task automatic check(input bit condition, input string reason);
+    if (!condition) fail(reason);
+  endtask
+
+  function automatic int slot(input int c);
+    return c & (HISTORY - 1);
+  endfunction
+
+  function automatic int position(input int n);
+    return n % TURN;
+  endfunction
+
+  // Record the drive and set the probe for the next edge
+  always @(negedge clk_dsp) begin
+    if (cycle >= 0) begin
+      obs_valid[slot(cycle)] = drive_valid;
+      obs_i[slot(cycle)] = drive_i;
+      obs_q[slot(cycle)] = drive_q;
+    end
+    probe_valid <= cycle + 1 >= 0;
+    probe_cav1_i <= cav_i;
+    probe_cav1_q <= cav_q;
+    probe_cav2_i <= cav_i;
+    probe_cav2_q <= cav_q;
+    probe_kly_i <= kly_i;
+    probe_kly_q <= kly_q;
+  end
+
+  // APB access with a byte strobe
+  task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                            output logic [31:0] read_data, output bit error, output bit done);
+    int waits;
+    @(posedge clk_apb);
+    #1.0;
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? data : 32'h0;
+    apb_pstrb = write ? strobe : 4'h0;
+    apb_pprot = 3'($urandom_range(7));
+    @(posedge clk_apb);
+    #1.0;
+    apb_penable = 1;
+    waits = 0;
+    done = 0;
+    error = 0;
+    read_data = 0;
+    forever begin
+      @(negedge clk_apb);
+      if (apb_pready === 1'b1) begin
+        done = 1;
+        read_data = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+      waits++;
+      if (waits >= 400) break;
+    end
+    @(posedge clk_apb);
+    #1.0;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_pwdata = 32'h0;
+    apb_pstrb = 4'h0;
+  endtask
+
+  task automatic apb_write_strobe(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    logic [31:0] read_data;
+    bit error;
+    bit done;
+    apb_access(1, address, data, strobe, read_data, error, done);
+    if (!done) fail($sformatf("write %h with strobe %h did not complete", address, strobe));
+    else if (error) fail($sformatf("write %h with strobe %h got PSLVERR", address, strobe));
+  endtask
+
+  task automatic apb_write(input logic [15:0] address, input logic [31:0] data);
+    apb_write_strobe(address, data, 4'hF);
+  endtask
+
+  task automatic apb_read(input logic [15:0] address, output logic [31:0] data);
+    bit error;
+    bit done;
+    apb_access(0, address, 32'h0, 4'h0, data, error, done);
+    if (!done) fail($sformatf("read %h did not complete", address));
+    else if (error) fail($sformatf("read %h got PSLVERR", address));
+  endtask
+
+  // Wait helpers
+  task automatic wait_cycle(input int target);
+    while (cycle < target) @(negedge clk_dsp);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk_dsp);
+  endtask
+
+  // Resets
+  task automatic release_dsp();
+    @(negedge clk_dsp);
+    rst_dsp_n = 1;
+    cycle = -3;
+  endtask
+
+  task automatic power_up();
+    #0.5;
+    rst_dsp_n = 0;
+    rst_evt_n = 0;
+    rst_apb_n = 0;
+    cycle = -100000;
+    repeat (6) @(posedge clk_apb);
+    @(negedge clk_evt);
+    rst_evt_n = 1;
+    @(negedge clk_apb);
+    rst_apb_n = 1;
+    release_dsp();
+    wait_cycle(0);
+    repeat (4) @(posedge clk_apb);
+    $display("power-up: cycle 0 at %0t", $realtime);
+  endtask
+
+  task automatic reset_dsp();
+    #0.5;
+    rst_dsp_n = 0;
+    cycle = -100000;
+    repeat (12) @(posedge clk_dsp);
+    release_dsp();
+    wait_cycle(0);
+    $display("rst_dsp_n alone: cycle 0 at %0t", $realtime);
+  endtask
+
+  // Poll COMMIT until done, which must come within 100 cycles of the boundary
+  task automatic poll_commit(input int boundary);
+    logic [31:0] value;
+    forever begin
+      apb_read(A_COMMIT, value);
+      if (value[1] && !value[0]) break;
+      if (cycle > boundary + 100) begin
+        fail($sformatf("commit for boundary %0d not done, COMMIT %h", boundary, value));
+        break;
+      end
+    end
+  endtask
+
+  // Write COMMIT early in a turn, so the commit loads at the next boundary
+  task automatic request_commit(input logic [3:0] strobe, output int boundary);
+    logic [31:0] value;
+    while (position(cycle + 1) < 100 || position(cycle + 1) > 300) @(negedge clk_dsp);
+    boundary = TURN * (cycle / TURN + 1);
+    apb_write_strobe(A_COMMIT, 32'h1, strobe);
+    apb_read(A_COMMIT, value);
+    check(value[2:0] == 3'b001, $sformatf("COMMIT %h after a write with strobe %h, pending expected", value, strobe));
+  endtask
+
+  task automatic commit(output int boundary);
+    request_commit(4'hF, boundary);
+    poll_commit(boundary);
+    check(cycle > boundary, $sformatf("commit for boundary %0d done at cycle %0d", boundary, cycle));
+  endtask
+
+  // Write the configuration and COMMIT in time for boundary 480
+  task automatic commit_first(input logic [15:0] address [], input logic [31:0] data []);
+    foreach (address[k]) apb_write(address[k], data[k]);
+    check(cycle < 400, $sformatf("configuration written by cycle %0d, too late for boundary %0d", cycle, TURN));
+    apb_write(A_COMMIT, 32'h1);
+    poll_commit(TURN);
+    check(cycle > TURN, $sformatf("first commit done at cycle %0d", cycle));
+    $display("first commit done at cycle %0d", cycle);
+  endtask
+
+  // Drive checks
+  task automatic expect_drive(input int at_cycle, input int i, input int q, input string what);
+    check(obs_valid[slot(at_cycle)] === 1'b1 && obs_i[slot(at_cycle)] == 16'(i) && obs_q[slot(at_cycle)] == 16'(q),
+          $sformatf("%s: drive %b %0d %0d at cycle %0d (sample %0d), expected %0d %0d", what, obs_valid[slot(at_cycle)],
+          obs_i[slot(at_cycle)], obs_q[slot(at_cycle)], at_cycle, at_cycle - 8, i, q));
+  endtask
+
+  task automatic expect_span(input int first, input int last, input int i, input int q, input string what);
+    int mismatches;
+    mismatches = 0;
+    for (int k = first; k <= last; k++) begin
+      if (obs_valid[slot(k)] !== 1'b1 || obs_i[slot(k)] != 16'(i) || obs_q[slot(k)] != 16'(q)) begin
+        mismatches++;
+        if (mismatches <= 3) expect_drive(k, i, q, what);
+      end
+    end
+    if (mismatches > 3) fail($sformatf("%s: %0d mismatches in cycles %0d to %0d", what, mismatches, first, last));
+  endtask
+
+  // Timing events
+  task automatic send_marker();
+    @(posedge clk_evt);
+    #1.0;
+    evt_strobe = 1;
+    evt_code = CODE_MARKER;
+    @(posedge clk_evt);
+    strobe_cycle = cycle;
+    #1.0;
+    evt_strobe = 0;
+    evt_code = 16'($urandom);
+  endtask
+
+  // Runs
+
+  // COMMIT takes bit 0 whatever the byte strobes
+  task automatic run_commit_strobe();
+    logic [3:0] strobes [6] = '{4'h0, 4'h2, 4'h4, 4'h8, 4'hE, 4'hF};
+    logic [31:0] value;
+    int boundary;
+    int previous;
+    int drive;
+    watchdog_ns = 6.0e4;
+    cav_i = -1000;
+    cav_q = 500;
+    power_up();
+    apb_read(A_COMMIT, value);
+    check(value == 32'h0, $sformatf("COMMIT %h after power-up", value));
+    apb_write(A_CONTROL, PI_ENABLE);
+
+    // Commit kp 1.0 and 2.0 in turn, each time with another strobe
+    drive = 0;
+    foreach (strobes[k]) begin
+      previous = drive;
+      drive = (k % 2 == 0) ? 1000 : 2000;
+      apb_write(A_KP, 32'(drive * 2048 / 1000));
+      request_commit(strobes[k], boundary);
+      poll_commit(boundary);
+      apb_read(A_COMMIT, value);
+      $display("commit_strobe: strobe %h, boundary %0d, COMMIT %h at cycle %0d", strobes[k], boundary, value, cycle);
+      check(value == 32'h2, $sformatf("COMMIT %h after the commit with strobe %h", value, strobes[k]));
+      check(cycle > boundary, $sformatf("commit with strobe %h for boundary %0d done at cycle %0d", strobes[k], boundary, cycle));
+
+      // Check that sample b - 1 is the first with the new kp
+      wait_cycle(boundary + 10);
+      $display("commit_strobe: strobe %h, drive %0d %0d then %0d %0d across the boundary", strobes[k],
+               obs_i[slot(boundary + 6)], obs_q[slot(boundary + 6)], obs_i[slot(boundary + 7)], obs_q[slot(boundary + 7)]);
+      expect_drive(boundary + 6, previous, -previous / 2, $sformatf("strobe %h, last sample before the load", strobes[k]));
+      expect_drive(boundary + 7, drive, -drive / 2, $sformatf("strobe %h, first sample after the load", strobes[k]));
+    end
+  endtask
+
+  // The amplitude integrator stops at amp_max
+  task automatic run_amp_clamp();
+    logic [31:0] value;
+    logic [15:0] address [] = '{A_KP, A_POLAR_GAIN, A_POLAR_CONFIG, A_POLAR_AMP_LIMIT, A_CONTROL};
+    logic [31:0] data [] = '{32'h0000_0800, 32'h0000_FFFF, 32'h000A_0009, 32'hFFFF_FFFF, PI_ENABLE | POLAR_ENABLE};
+    watchdog_ns = 3.0e4;
+    cav_i = -12000;
+    cav_q = 9000;
+    kly_i = 2000;
+    kly_q = -1500;
+    power_up();
+    commit_first(address, data);
+
+    // Read the unity correction before the first update
+    wait_cycle(700);
+    apb_read(A_POLAR_STATE, value);
+    $display("amp_clamp: POLAR_STATE %h at cycle %0d", value, cycle);
+    check(value == 32'h0000_4000, $sformatf("POLAR_STATE %h before the first update", value));
+
+    // Read the state after each of three updates
+    for (int period = 2; period <= 4; period++) begin
+      wait_cycle(512 * period + 80);
+      apb_read(A_POLAR_STATE, value);
+      $display("amp_clamp: POLAR_STATE %h at cycle %0d", value, cycle);
+      check(value == 32'h0000_FFFF, $sformatf("POLAR_STATE %h, expected amplitude 65535 and phase 0", value));
+      apb_read(A_POLAR_CORRECTION, value);
+      $display("amp_clamp: POLAR_CORRECTION %h at cycle %0d", value, cycle);
+      check(value == 32'h0003_7FFF, $sformatf("POLAR_CORRECTION %h, expected c_i 32767 and c_q 3", value));
+    end
+
+    // Compare the drive before and after the first update
+    $display("amp_clamp: drive of sample 1530 is %0d %0d", obs_i[slot(1538)], obs_q[slot(1538)]);
+    expect_drive(486, 0, 0, "last sample with kp 0");
+    expect_span(487, 1025, 12000, -9000, "unity correction");
+    expect_drive(1538, 24000, -17998, "sample 1530");
+    expect_span(1026, 2100, 24000, -17998, "saturated correction");
+  endtask
+
+  // Check that a marker changes nothing while the counter is not aligned
+  task automatic expect_marker_ignored(input string what);
+    logic [31:0] value;
+    wait_cycle(130);
+    send_marker();
+    $display("early_marker: %s, marker strobed in cycle %0d", what, strobe_cycle);
+    wait_cycle(370);
+    apb_read(A_STATUS, value);
+    $display("early_marker: %s, STATUS %h at cycle %0d", what, value, cycle);
+    check(value == 32'h08, $sformatf("%s: STATUS %h after a marker, expected 08", what, value));
+    apb_read(A_TURN_OFFSET, value);
+    $display("early_marker: %s, TURN_OFFSET %h", what, value);
+    check(value == 32'h0, $sformatf("%s: TURN_OFFSET %h after a marker, expected 0", what, value));
+  endtask
+
+  // Markers before the first alignment are ignored
+  task automatic run_early_marker();
+    logic [31:0] value;
+    int boundary;
+    watchdog_ns = 4.0e4;
+    power_up();
+    expect_marker_ignored("after power-up");
+
+    // Arm and align, so the marker path is seen to work
+    apb_write(A_CONTROL, ARM);
+    commit(boundary);
+    apb_read(A_STATUS, value);
+    check(value[ST_ARMED] && !value[ST_ALIGNED], $sformatf("STATUS %h after the arm command", value));
+    wait_cycle(boundary + 200);
+    send_marker();
+    wait_cycles(40);
+    apb_read(A_STATUS, value);
+    $display("early_marker: STATUS %h after the arm command and a marker in cycle %0d", value, strobe_cycle);
+    check(value[ST_ALIGNED] && !value[ST_ARMED], $sformatf("STATUS %h, the marker after the arm command did not align", value));
+
+    // Lose the alignment with rst_dsp_n alone
+    reset_dsp();
+    expect_marker_ignored("after rst_dsp_n");
+  endtask
+
+  // Reset the APB logic between the setup phase of a write and the edge that would complete it
+  task automatic abandon_write(input logic [15:0] address, input logic [31:0] data, input real offset);
+    realtime fall;
+    @(posedge clk_apb);
+    #1.0;
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = 1;
+    apb_paddr = address;
+    apb_pwdata = data;
+    apb_pstrb = 4'hF;
+    @(posedge clk_apb);
+    #1.0;
+    apb_penable = 1;
+    #(offset - 1.0);
+    rst_apb_n = 0;
+    fall = $realtime;
+    #(19.5 - offset);
+    check(apb_pready === 1'b0, $sformatf("apb_pready %b in reset, write %h abandoned %0.1f ns after the setup edge", apb_pready, address, offset));
+    @(posedge clk_apb);
+    #1.0;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_pwdata = 32'h0;
+    apb_pstrb = 4'h0;
+    #(120.0 - ($realtime - fall));
+    rst_apb_n = 1;
+    repeat (4) @(posedge clk_apb);
+  endtask
+
+  task automatic expect_abandoned(input logic [15:0] address, input logic [31:0] data, input logic [31:0] expected, input string name);
+    real offsets [3] = '{2.0, 10.0, 18.0};
+    logic [31:0] value;
+    foreach (offsets[k]) begin
+      abandon_write(address, data, offsets[k]);
+      apb_read(address, value);
+      $display("apb_reset: %s write of %h abandoned %0.1f ns after the setup edge, reads %h", name, data, offsets[k], value);
+      check(value == expected, $sformatf("%s reads %h after an abandoned write of %h, expected %h", name, value, data, expected));
+    end
+  endtask
+
+  // A write that rst_apb_n meets has no effect
+  task automatic run_apb_reset();
+    real offsets [3] = '{2.0, 10.0, 18.0};
+    logic [31:0] value;
+    int first;
+    int boundary;
+    watchdog_ns = 3.0e4;
+    cav_i = -1000;
+    cav_q = 500;
+    power_up();
+
+    // Abandon writes to registers at their reset values
+    expect_abandoned(A_DRIVE_LIMIT, 32'h0000_082E, 32'h0000_7FFF, "DRIVE_LIMIT");
+    expect_abandoned(A_TURN_LENGTH, 32'h0000_012C, 32'h0000_01E0, "TURN_LENGTH");
+
+    // Abandon a write over a written value
+    apb_write(A_CONTROL, PI_ENABLE);
+    apb_write(A_KP, 32'h0000_0800);
+    expect_abandoned(A_KP, 32'h0000_1000, 32'h0000_0800, "KP");
+
+    // Abandon commit writes, then wait two turns for a load that must not come
+    first = cycle;
+    foreach (offsets[k]) begin
+      abandon_write(A_COMMIT, 32'h1, offsets[k]);
+      apb_read(A_COMMIT, value);
+      $display("apb_reset: COMMIT write abandoned %0.1f ns after the setup edge, reads %h at cycle %0d", offsets[k], value, cycle);
+      check(value == 32'h0, $sformatf("COMMIT %h after an abandoned commit write", value));
+    end
+    wait_cycle(cycle + 2 * TURN + 40);
+    apb_read(A_COMMIT, value);
+    $display("apb_reset: COMMIT %h at cycle %0d, two turns after the abandoned writes", value, cycle);
+    check(value == 32'h0, $sformatf("COMMIT %h two turns after the abandoned commit writes", value));
+    expect_span(first, cycle - 1, 0, 0, "shadows after abandoned commits");
+
+    // Commit the staged set normally
+    commit(boundary);
+    wait_cycle(boundary + 10);
+    expect_drive(boundary + 6, 0, 0, "last sample before the commit");
+    expect_drive(boundary + 7, 1000, -500, "first sample after the commit");
+    $display("apb_reset: commit loaded at boundary %0d", boundary);
+  endtask
+
+  // Learn with a change of Lf at a boundary, then read the drive of the entry that two updates share
+  task automatic learn_case(input int lf_first, input int lf_second, input int boundary, input int sample,
+                            input int expected [5][2], input string what);
+    logic [15:0] address [] = '{A_KP, A_FF_GAIN, A_FF_CONFIG, A_CONTROL};
+    logic [31:0] data [] = '{32'h0000_0FA0, 32'h0000_0BB8, 32'(lf_first), PI_ENABLE | FF_ENABLE | FF_LEARN};
+    int loaded;
+    power_up();
+    commit_first(address, data);
+
+    // Load the second Lf at the chosen boundary
+    wait_cycle(boundary - TURN + 20);
+    apb_write(A_FF_CONFIG, 32'(lf_second));
+    commit(loaded);
+    check(loaded == boundary, $sformatf("%s: Lf %0d loaded at boundary %0d, not %0d", what, lf_second, loaded, boundary));
+    $display("ff_update: %s, Lf %0d to %0d at boundary %0d", what, lf_first, lf_second, loaded);
+
+    // Compare the shared entry and its neighbours
+    wait_cycle(sample + 12);
+    for (int k = 0; k < 5; k++) begin
+      $display("ff_update: %s, sample %0d (position %0d) drive %0d %0d", what, sample - 2 + k, position(sample - 2 + k),
+               obs_i[slot(sample + 6 + k)], obs_q[slot(sample + 6 + k)]);
+      expect_drive(sample + 6 + k, expected[k][0], expected[k][1], what);
+    end
+  endtask
+
+  // Both updates of an entry are kept where Lf changes
+  task automatic run_ff_update();
+    int parity_one [5][2] = '{'{18486, -6933}, '{18486, -6933}, '{19916, -7470}, '{18486, -6933}, '{19916, -7470}};
+    int parity_zero [5][2] = '{'{18486, -6933}, '{17055, -6397}, '{19916, -7470}, '{17055, -6397}, '{18486, -6933}};
+    watchdog_ns = 9.0e4;
+    cav_i = -8000;
+    cav_q = 3000;
+
+    // Update entry 438 from positions 478 and 1, three cycles apart
+    learn_case(40, 43, 2400, 2838, parity_one, "turn_parity 1 from boundary 2400");
+
+    // Update entry 435 from positions 479 and 0 in consecutive cycles
+    learn_case(44, 45, 1920, 2355, parity_zero, "turn_parity 0 from boundary 1920");
+  endtask
+
+  // Run selection
+  initial begin
+    #2.0;
+    $timeformat(-9, 1, " ns", 0);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "commit_strobe";
+    $display("run %s, clk_dsp period %0.3f ns", test_name, period_dsp);
+    case (test_name)
+      "commit_strobe": run_commit_strobe();
+      "amp_clamp": run_amp_clamp();
+      "early_marker": run_early_marker();
+      "apb_reset": run_apb_reset();
+      "ff_update": run_ff_update();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(4);
+    $display("run %s ended at %0t, cycle %0d, %0d errors", test_name, $realtime, cycle, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
