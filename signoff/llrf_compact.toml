@@ -38,4 +38,5 @@ plusargs = ["+test=mute", "+test=edges", "+test=resets", "+test=restart", "+test
 [[extra_bench]]
 top = "llrf_rules_tb"
 files = ["tb/llrf_rules_tb.sv"]
-plusargs = ["+test=commit_strobe", "+test=amp_clamp", "+test=early_marker", "+test=apb_reset", "+test=ff_update"]
+plusargs = ["+test=commit_strobe", "+test=amp_clamp", "+test=early_marker", "+test=apb_reset", "+test=ff_update",
+  "+test=fault_hold", "+test=scan_reset"]

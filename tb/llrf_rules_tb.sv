@@ -8,6 +8,7 @@ module llrf_rules_tb;
   localparam int TURN = 480;
 
   localparam logic [15:0] CODE_MARKER = 16'h0070;
+  localparam logic [15:0] CODE_FAULT = 16'h00E0;
 
   localparam logic [15:0] A_CONTROL = 16'h0004;
   localparam logic [15:0] A_COMMIT = 16'h0008;
@@ -28,10 +29,14 @@ module llrf_rules_tb;
   localparam logic [31:0] FF_ENABLE = 32'h004;
   localparam logic [31:0] FF_LEARN = 32'h008;
   localparam logic [31:0] POLAR_ENABLE = 32'h010;
+  localparam logic [31:0] FAULT_MUTE = 32'h020;
   localparam logic [31:0] ARM = 32'h100;
+  localparam logic [31:0] CAPTURE_REARM = 32'h200;
 
   localparam int ST_ALIGNED = 0;
   localparam int ST_ARMED = 1;
+  localparam int ST_FROZEN = 2;
+  localparam int ST_MUTED = 7;
 
   // Ports
   logic clk_dsp = 0;
@@ -169,6 +174,10 @@ module llrf_rules_tb;
 
   always @(posedge clk_dsp) cycle = cycle + 1;
 
+  // Time APB accesses on scan_clk in test mode
+  logic apb_clock;
+  assign apb_clock = test_mode ? scan_clk : clk_apb;
+
   // Watchdog
   initial begin
     forever begin
@@ -217,7 +226,7 @@ module llrf_rules_tb;
   task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
                             output logic [31:0] read_data, output bit error, output bit done);
     int waits;
-    @(posedge clk_apb);
+    @(posedge apb_clock);
     #1.0;
     apb_psel = 1;
     apb_penable = 0;
@@ -226,7 +235,7 @@ module llrf_rules_tb;
     apb_pwdata = write ? data : 32'h0;
     apb_pstrb = write ? strobe : 4'h0;
     apb_pprot = 3'($urandom_range(7));
-    @(posedge clk_apb);
+    @(posedge apb_clock);
     #1.0;
     apb_penable = 1;
     waits = 0;
@@ -234,7 +243,7 @@ module llrf_rules_tb;
     error = 0;
     read_data = 0;
     forever begin
-      @(negedge clk_apb);
+      @(negedge apb_clock);
       if (apb_pready === 1'b1) begin
         done = 1;
         read_data = apb_prdata;
@@ -244,7 +253,7 @@ module llrf_rules_tb;
       waits++;
       if (waits >= 400) break;
     end
-    @(posedge clk_apb);
+    @(posedge apb_clock);
     #1.0;
     apb_psel = 0;
     apb_penable = 0;
@@ -382,6 +391,19 @@ module llrf_rules_tb;
     evt_strobe = 1;
     evt_code = CODE_MARKER;
     @(posedge clk_evt);
+    strobe_cycle = cycle;
+    #1.0;
+    evt_strobe = 0;
+    evt_code = 16'($urandom);
+  endtask
+
+  // Strobe one code on consecutive clk_evt cycles
+  task automatic send_events(input logic [15:0] code, input int count);
+    @(posedge clk_evt);
+    #1.0;
+    evt_strobe = 1;
+    evt_code = code;
+    repeat (count) @(posedge clk_evt);
     strobe_cycle = cycle;
     #1.0;
     evt_strobe = 0;
@@ -629,6 +651,135 @@ module llrf_rules_tb;
     learn_case(44, 45, 1920, 2355, parity_zero, "turn_parity 0 from boundary 1920");
   endtask
 
+  // A fault held behind a crossing fault is taken after the release that comes between them
+  task automatic run_fault_hold();
+    logic [15:0] address [] = '{A_KP, A_CONTROL};
+    logic [31:0] data [] = '{32'h0000_0800, PI_ENABLE | FAULT_MUTE};
+    logic [31:0] value;
+    int boundary;
+    int first;
+    int second;
+    watchdog_ns = 3.0e4;
+    cav_i = -1000;
+    cav_q = 500;
+    power_up();
+    commit_first(address, data);
+
+    // Stage the release for the next boundary
+    apb_write(A_CONTROL, PI_ENABLE | FAULT_MUTE | CAPTURE_REARM);
+    request_commit(4'hF, boundary);
+
+    // Send two faults on consecutive clk_evt cycles, the first to be taken a few cycles before the boundary
+    wait_cycle(boundary - 11);
+    send_events(CODE_FAULT, 2);
+    $display("fault_hold: two faults strobed up to cycle %0d, release at boundary %0d", strobe_cycle, boundary);
+    poll_commit(boundary);
+    wait_cycle(boundary + 160);
+
+    // Find the edge of each fault from the first muted drive after it
+    first = -1;
+    for (int c = boundary - 20; c <= boundary + 1; c++) begin
+      if (obs_i[slot(c)] == 0 && obs_q[slot(c)] == 0) begin
+        first = c - 1;
+        break;
+      end
+    end
+    second = -1;
+    for (int c = boundary + 2; c <= boundary + 60; c++) begin
+      if (obs_i[slot(c)] == 0 && obs_q[slot(c)] == 0) begin
+        second = c - 1;
+        break;
+      end
+    end
+    $display("fault_hold: faults taken at edges %0d and %0d, boundary %0d", first, second, boundary);
+    check(first >= 0, $sformatf("first fault not taken by boundary %0d", boundary));
+    check(second >= 0, "held fault not taken after the release");
+
+    // Compare the drive with one mute before the release and one after it
+    if (first >= 0) begin
+      expect_span(boundary - 40, first, 1000, -500, "before the first fault");
+      expect_span(first + 1, boundary + 1, 0, 0, "muted by the first fault");
+    end
+    expect_drive(boundary + 2, 1000, -500, "sample b - 6 after the release");
+    if (second >= 0) begin
+      expect_span(boundary + 2, second, 1000, -500, "released");
+      expect_span(second + 1, boundary + 150, 0, 0, "muted by the held fault");
+    end else begin
+      expect_span(boundary + 61, boundary + 150, 0, 0, "muted by the held fault");
+    end
+
+    // Read the freeze and the mute of the held fault
+    apb_read(A_STATUS, value);
+    $display("fault_hold: STATUS %h at cycle %0d", value, cycle);
+    check(value[ST_FROZEN] && value[ST_MUTED], $sformatf("STATUS %h, the held fault should freeze and mute", value));
+  endtask
+
+  // Strobe a fault for one scan_clk cycle, which clocks every domain in test mode
+  task automatic send_scan_fault();
+    @(posedge scan_clk);
+    #1.0;
+    evt_strobe = 1;
+    evt_code = CODE_FAULT;
+    @(posedge scan_clk);
+    #1.0;
+    evt_strobe = 0;
+  endtask
+
+  // Pulse rst_evt_n and rst_dsp_n together in the low phase of scan_clk
+  // No clock edge falls inside the pulse, so only the reset itself can clear a register.
+  task automatic scan_reset_pulse();
+    @(negedge scan_clk);
+    #2.0;
+    rst_evt_n = 0;
+    rst_dsp_n = 0;
+    #10.0;
+    rst_evt_n = 1;
+    rst_dsp_n = 1;
+  endtask
+
+  // Read the freeze once the crossing is idle
+  task automatic expect_frozen(input bit frozen, input string what);
+    logic [31:0] value;
+    repeat (30) @(posedge scan_clk);
+    apb_read(A_STATUS, value);
+    $display("scan_reset: %s, STATUS %h", what, value);
+    check(value[ST_FROZEN] == frozen && !value[ST_MUTED], $sformatf("%s: STATUS %h, frozen %0d expected", what, value, frozen));
+  endtask
+
+  // A fault in flight is lost when test mode resets clk_evt and clk_dsp together
+  task automatic run_scan_reset();
+    watchdog_ns = 6.0e4;
+
+    // Enter test mode under reset, then release the resets, which act directly in test mode
+    #0.5;
+    rst_dsp_n = 0;
+    rst_evt_n = 0;
+    rst_apb_n = 0;
+    repeat (2) @(posedge scan_clk);
+    #3.0;
+    test_mode = 1;
+    repeat (4) @(posedge scan_clk);
+    #8.0;
+    rst_evt_n = 1;
+    rst_apb_n = 1;
+    rst_dsp_n = 1;
+    repeat (8) @(posedge scan_clk);
+
+    // Check that a fault freezes the capture in test mode and that the reset releases it
+    send_scan_fault();
+    expect_frozen(1, "fault without reset");
+    scan_reset_pulse();
+    expect_frozen(0, "reset long after the fault");
+
+    // Reset at each scan_clk cycle of the crossing after a fault
+    for (int offset = 0; offset <= 12; offset++) begin
+      send_scan_fault();
+      repeat (offset) @(posedge scan_clk);
+      scan_reset_pulse();
+      expect_frozen(0, $sformatf("reset %0d scan_clk edges after the fault", offset));
+    end
+  endtask
+
   // Run selection
   initial begin
     #2.0;
@@ -641,6 +792,8 @@ module llrf_rules_tb;
       "early_marker": run_early_marker();
       "apb_reset": run_apb_reset();
       "ff_update": run_ff_update();
+      "fault_hold": run_fault_hold();
+      "scan_reset": run_scan_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);
