@@ -22,8 +22,10 @@ module llrf_rules_tb;
   localparam logic [15:0] A_TURN_LENGTH = 16'h004C;
   localparam logic [15:0] A_STATUS = 16'h0100;
   localparam logic [15:0] A_TURN_OFFSET = 16'h0104;
+  localparam logic [15:0] A_CAPTURE_LAST = 16'h0108;
   localparam logic [15:0] A_POLAR_CORRECTION = 16'h010C;
   localparam logic [15:0] A_POLAR_STATE = 16'h0110;
+  localparam logic [15:0] A_CAPTURE = 16'h4000;
 
   localparam logic [31:0] PI_ENABLE = 32'h001;
   localparam logic [31:0] FF_ENABLE = 32'h004;
@@ -173,6 +175,10 @@ module llrf_rules_tb;
   end
 
   always @(posedge clk_dsp) cycle = cycle + 1;
+
+  // Time of the latest clk_evt edge, for events aimed at a clk_dsp edge
+  realtime evt_edge = 0.0;
+  always @(posedge clk_evt) evt_edge = $realtime;
 
   // Time APB accesses on scan_clk in test mode
   logic apb_clock;
@@ -780,6 +786,335 @@ module llrf_rules_tb;
     end
   endtask
 
+  // Read one 32-bit half of a capture word
+  task automatic read_capture(input int buffer, input int word, input int half, output logic [31:0] value);
+    apb_read(A_CAPTURE | 16'(buffer << 12) | 16'(word << 3) | 16'(half << 2), value);
+  endtask
+
+  // Buffer 1 keeps the klystron input of every sample
+  task automatic run_capture_kly();
+    int words [4] = '{0, 137, 301, 479};
+    logic [31:0] value;
+    logic [31:0] last;
+    watchdog_ns = 2.0e4;
+    kly_i = 16'sh2345;
+    kly_q = -16'sh1659;
+    power_up();
+
+    // Freeze after one full turn
+    wait_cycle(TURN + 40);
+    send_events(CODE_FAULT, 1);
+    wait_cycles(20);
+    apb_read(A_STATUS, value);
+    check(value[ST_FROZEN], $sformatf("STATUS %h after a fault", value));
+    apb_read(A_CAPTURE_LAST, last);
+    $display("capture_kly: fault strobed in cycle %0d, CAPTURE_LAST %h", strobe_cycle, last);
+
+    // Compare the klystron half of words across the turn
+    foreach (words[k]) begin
+      read_capture(1, words[k], 0, value);
+      $display("capture_kly: buffer 1 word %0d bits 31:0 %h", words[k], value);
+      check(value == {16'(kly_i), 16'(kly_q)}, $sformatf("buffer 1 word %0d holds kly %h, expected %h", words[k], value,
+            {16'(kly_i), 16'(kly_q)}));
+    end
+  endtask
+
+  // Enter test mode under reset, then release the resets, which act directly in test mode
+  task automatic enter_test_mode();
+    #0.5;
+    rst_dsp_n = 0;
+    rst_evt_n = 0;
+    rst_apb_n = 0;
+    repeat (2) @(posedge scan_clk);
+    #3.0;
+    test_mode = 1;
+    repeat (4) @(posedge scan_clk);
+    #8.0;
+    rst_evt_n = 1;
+    rst_apb_n = 1;
+    rst_dsp_n = 1;
+    repeat (8) @(posedge scan_clk);
+  endtask
+
+  // Hold a fault strobe across one edge of scan_clk only
+  task automatic strobe_scan_edge(input bit rising);
+    if (rising) @(negedge scan_clk);
+    else @(posedge scan_clk);
+    #12.0;
+    evt_strobe = 1;
+    evt_code = CODE_FAULT;
+    #16.0;
+    evt_strobe = 0;
+    evt_code = 16'($urandom);
+  endtask
+
+  // In test mode the event port samples on the rising edge of scan_clk
+  task automatic run_scan_event();
+    logic [31:0] value;
+    watchdog_ns = 2.0e4;
+    enter_test_mode();
+
+    // A strobe that spans only a falling edge is not an event
+    strobe_scan_edge(0);
+    repeat (30) @(posedge scan_clk);
+    apb_read(A_STATUS, value);
+    $display("scan_event: STATUS %h after a fault strobe across a falling scan_clk edge", value);
+    check(!value[ST_FROZEN], $sformatf("STATUS %h, a strobe across a falling scan_clk edge froze the buffers", value));
+
+    // A strobe that spans only a rising edge is one
+    strobe_scan_edge(1);
+    repeat (30) @(posedge scan_clk);
+    apb_read(A_STATUS, value);
+    $display("scan_event: STATUS %h after a fault strobe across a rising scan_clk edge", value);
+    check(value[ST_FROZEN], $sformatf("STATUS %h, a strobe across a rising scan_clk edge did not freeze the buffers", value));
+  endtask
+
+  // The event logic stays in reset for two clk_evt edges after rst_evt_n rises
+  task automatic run_evt_release();
+    logic [31:0] value;
+    watchdog_ns = 2.0e4;
+    power_up();
+
+    // Reset the event logic alone
+    @(negedge clk_evt);
+    rst_evt_n = 0;
+    #120.0;
+
+    // Release just after an edge and strobe a fault for the next edge alone
+    @(posedge clk_evt);
+    #1.0;
+    rst_evt_n = 1;
+    evt_strobe = 1;
+    evt_code = CODE_FAULT;
+    @(posedge clk_evt);
+    #1.0;
+    evt_strobe = 0;
+    evt_code = 16'($urandom);
+    wait_cycles(30);
+    apb_read(A_STATUS, value);
+    $display("evt_release: STATUS %h after a fault at the first clk_evt edge after the release", value);
+    check(!value[ST_FROZEN], $sformatf("STATUS %h, a fault sampled in reset froze the buffers", value));
+
+    // Check that a later fault is taken
+    send_events(CODE_FAULT, 1);
+    wait_cycles(30);
+    apb_read(A_STATUS, value);
+    $display("evt_release: STATUS %h after a fault in cycle %0d", value, strobe_cycle);
+    check(value[ST_FROZEN], $sformatf("STATUS %h, a fault after the release did not freeze", value));
+  endtask
+
+  // Strobe a marker and a fault on consecutive clk_evt cycles, both to act at edge target
+  // The fault is sampled at the first clk_evt edge after edge target - 5, so it is taken at edge target.
+  // A marker acts one edge after the edge that detects it, so it goes one clk_evt cycle ahead.
+  task automatic send_marker_fault(input int target);
+    realtime after;
+    realtime fault_edge;
+    wait_cycle(target - 9);
+    after = $realtime - period_dsp / 2.0 + 4.0 * period_dsp;
+    fault_edge = evt_edge + 8.0 * $ceil((after - evt_edge) / 8.0);
+    if (fault_edge <= after) fault_edge += 8.0;
+    #(fault_edge - 12.0 - $realtime);
+    evt_strobe = 1;
+    evt_code = CODE_MARKER;
+    #8.0;
+    evt_code = CODE_FAULT;
+    #8.0;
+    strobe_cycle = cycle;
+    evt_strobe = 0;
+    evt_code = 16'($urandom);
+  endtask
+
+  // Arm, then release with the alignment and the fault aimed at edge b + 1 + offset
+  task automatic rearm_attempt(input int offset, output int boundary, output int fault);
+    logic [15:0] address [] = '{A_KP, A_CONTROL};
+    logic [31:0] data [] = '{32'h0000_0800, PI_ENABLE | FAULT_MUTE | ARM};
+    logic [31:0] value;
+    int zero;
+    power_up();
+    commit_first(address, data);
+    apb_read(A_STATUS, value);
+    check(value[ST_ARMED] && !value[ST_ALIGNED], $sformatf("STATUS %h after the arm command", value));
+
+    // Release at the next boundary
+    apb_write(A_CONTROL, PI_ENABLE | FAULT_MUTE | CAPTURE_REARM);
+    request_commit(4'hF, boundary);
+    send_marker_fault(boundary + 1 + offset);
+    poll_commit(boundary);
+    wait_cycle(boundary + 120);
+
+    // Find the fault edge from the first muted drive after the release
+    zero = -1;
+    for (int c = boundary - 40; c <= boundary + 110; c++) begin
+      if (obs_i[slot(c)] == 0 && obs_q[slot(c)] == 0) begin
+        zero = c;
+        break;
+      end
+    end
+    fault = zero - 1;
+    apb_read(A_STATUS, value);
+    $display("rearm_align: aimed at edge %0d, marker and fault strobed up to cycle %0d, fault taken at edge %0d, STATUS %h",
+             boundary + 1 + offset, strobe_cycle, fault, value);
+    check(zero >= 0, "fault not taken");
+    if (zero < 0) return;
+
+    // Check that the drive never returns once muted
+    expect_span(boundary - 40, fault, 1000, -500, "before the fault");
+    expect_span(zero, boundary + 110, 0, 0, "after the fault");
+    check(value[ST_FROZEN] && value[ST_MUTED] && value[ST_ALIGNED], $sformatf("STATUS %h, frozen, muted and aligned expected",
+          value));
+  endtask
+
+  // A fault and an alignment at the release edge keep the buffers frozen and the drive muted
+  task automatic run_rearm_align();
+    int offset;
+    int boundary;
+    int fault;
+    watchdog_ns = 4.0e4;
+    cav_i = -1000;
+    cav_q = 500;
+
+    // Retry with the aim corrected if the crossing takes one cycle more or less
+    offset = 0;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      rearm_attempt(offset, boundary, fault);
+      if (fault == boundary + 1 || fault < 0) break;
+      offset -= fault - (boundary + 1);
+    end
+    check(fault == boundary + 1, $sformatf("no attempt put the fault at the release edge, last at %0d for boundary %0d", fault,
+          boundary));
+  endtask
+
+  // Write COMMIT at the clk_apb edge after the one that completes the previous commit
+  task automatic run_commit_again();
+    logic [15:0] address [] = '{A_KP, A_TURN_LENGTH, A_CONTROL};
+    logic [31:0] data [] = '{32'h0000_0800, 32'd256, PI_ENABLE};
+    logic [31:0] value;
+    bit error;
+    bit done;
+    int boundary;
+    watchdog_ns = 6.0e4;
+    cav_i = -1000;
+    cav_q = 500;
+    power_up();
+    commit_first(address, data);
+    apb_write(A_COMMIT, 32'h1);
+    boundary = TURN + 256 * ((cycle - TURN) / 256 + 1);
+
+    // Done sets at the third clk_apb edge after the load, so the write starts at the fourth
+    for (int k = 0; k < 8; k++) begin
+      wait_cycle(boundary - 1);
+      @(posedge clk_dsp);
+      repeat (3) @(posedge apb_clock);
+      #1.0;
+      apb_psel = 1;
+      apb_penable = 0;
+      apb_pwrite = 1;
+      apb_paddr = A_COMMIT;
+      apb_pwdata = 32'h1;
+      apb_pstrb = 4'hF;
+      @(posedge apb_clock);
+      #1.0;
+      apb_penable = 1;
+      @(negedge apb_clock);
+      done = apb_pready === 1'b1;
+      error = apb_pslverr;
+      @(posedge apb_clock);
+      #1.0;
+      apb_psel = 0;
+      apb_penable = 0;
+      apb_pwrite = 0;
+      apb_pwdata = 32'h0;
+      apb_pstrb = 4'h0;
+      check(done && !error, $sformatf("commit %0d: COMMIT write after the load at boundary %0d got ready %b error %b", k, boundary,
+            done, error));
+      apb_read(A_COMMIT, value);
+      $display("commit_again: commit %0d written after boundary %0d, COMMIT %h at cycle %0d", k, boundary, value, cycle);
+      check(value[2:0] == 3'b001, $sformatf("commit %0d: COMMIT %h after the write, pending expected", k, value));
+
+      // Check that the commit loads at the next boundary
+      boundary += 256;
+      poll_commit(boundary);
+      check(cycle > boundary, $sformatf("commit %0d for boundary %0d done at cycle %0d", k, boundary, cycle));
+    end
+  endtask
+
+  // A probe sample taken in reset never reaches capture buffer 1
+  task automatic run_reset_kly();
+    logic [31:0] last;
+    logic [31:0] value;
+    watchdog_ns = 4.0e4;
+    kly_i = 16'sh0123;
+    kly_q = 16'sh0456;
+    power_up();
+    wait_cycle(TURN + 20);
+
+    // Sweep the fault across the first writes after a reset of clk_dsp
+    for (int delay = 2; delay <= 10; delay++) begin
+      #0.5;
+      rst_dsp_n = 0;
+      cycle = -100000;
+      kly_i = 16'sh1357;
+      kly_q = 16'sh2468;
+      repeat (12) @(posedge clk_dsp);
+      release_dsp();
+      wait_cycle(-2);
+      @(posedge clk_dsp);
+      #1.0;
+      kly_i = 16'sh0789;
+      kly_q = 16'sh0ABC;
+      wait_cycle(delay);
+      send_events(CODE_FAULT, 1);
+      wait_cycles(20);
+      apb_read(A_CAPTURE_LAST, last);
+      read_capture(1, 0, 0, value);
+      $display("reset_kly: fault strobed in cycle %0d, CAPTURE_LAST %h, buffer 1 word 0 bits 31:0 %h", strobe_cycle, last, value);
+      check(value[31:16] != 16'h1357 && value[15:0] != 16'h2468,
+            $sformatf("fault in cycle %0d: buffer 1 word 0 holds %h, klystron input taken in reset", strobe_cycle, value));
+    end
+  endtask
+
+  // A reset late in a clk_dsp cycle stops the buffer 0 write of the next edge
+  task automatic run_reset_capture();
+    int reset_cycle;
+    logic [31:0] value;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    watchdog_ns = 4.0e4;
+    cav_i = -1000;
+    cav_q = 500;
+    power_up();
+
+    // Change the probe a hundred samples before the reset, so old and new words differ
+    reset_cycle = 2 * TURN + 300;
+    wait_cycle(reset_cycle - 100);
+    cav_i = -3000;
+    cav_q = 1500;
+
+    // Assert rst_dsp_n 1.5 ns before edge r + 1, so the last word written is that of sample r - 3
+    wait_cycle(reset_cycle);
+    #(period_dsp / 2.0 - 1.5);
+    rst_dsp_n = 0;
+    cycle = -100000;
+    repeat (12) @(posedge clk_dsp);
+    release_dsp();
+    wait_cycle(20);
+    send_events(CODE_FAULT, 1);
+    wait_cycles(20);
+
+    // Read the words around the reset
+    read_capture(0, position(reset_cycle - 20), 0, new_word);
+    read_capture(0, position(reset_cycle + 20), 0, old_word);
+    $display("reset_capture: reset after edge %0d, buffer 0 words %0d and %0d hold %h and %h", reset_cycle,
+             position(reset_cycle - 20), position(reset_cycle + 20), new_word, old_word);
+    check(new_word != old_word, $sformatf("old and new buffer 0 words both %h", new_word));
+    for (int n = reset_cycle - 5; n <= reset_cycle + 2; n++) begin
+      read_capture(0, position(n), 0, value);
+      $display("reset_capture: buffer 0 word %0d (sample %0d) bits 31:0 %h", position(n), n, value);
+      check(value == (n <= reset_cycle - 3 ? new_word : old_word), $sformatf("buffer 0 word of sample %0d holds %h, expected %h", n,
+            value, n <= reset_cycle - 3 ? new_word : old_word));
+    end
+  endtask
+
   // Run selection
   initial begin
     #2.0;
@@ -794,6 +1129,13 @@ module llrf_rules_tb;
       "ff_update": run_ff_update();
       "fault_hold": run_fault_hold();
       "scan_reset": run_scan_reset();
+      "capture_kly": run_capture_kly();
+      "scan_event": run_scan_event();
+      "evt_release": run_evt_release();
+      "rearm_align": run_rearm_align();
+      "commit_again": run_commit_again();
+      "reset_kly": run_reset_kly();
+      "reset_capture": run_reset_capture();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);
