@@ -2,42 +2,83 @@
 Verona-LLRF integration
 =========================
 
-Verona-LLRF is delivered as one flat hard block, ``llrf``, in IHP SG13G2. It contains 56,285 logic cells,
-4,929 flops (run r23) and six SRAM macros, and it runs its data path at 120 MHz on ``clk_dsp``. The
+Verona-LLRF is delivered as one flat hard block, ``llrf``, in IHP SG13G2. It contains 56,896 logic cells,
+4,933 flops (run r27) and six SRAM macros, and it runs its data path at 120 MHz on ``clk_dsp``. The
 chip places one block per RF station, between the IQ detector on the west side and the klystron DAC
 interface on the east side, with the system controller's APB4 and the timing receiver on the north
 side. This guide tells you what the block needs from the chip and what it leaves to the chip. What the
 block does at its ports is specified in the Verona-LLRF interface, and its internals in the Verona-LLRF
 design and plan.
 
-Figures in this guide name the run that measured them. Run r23 is release 1.2 (commit 0b5b600), the
-database that the views come from. It lays out the RTL of release 1.0 in the compact outline of release
-1.1 (run r18), which the Makefile builds with ``OUTLINE=compact``, the default. The die, macros and pin
-edges are those of release 1.1, but the clock tree, the placement of the probe input stage and the ECO
-are new, so the figures of the layout were measured again on r23. A figure of release 1.1 that is kept
-for comparison is named as such. The outline of release 1.0 stays selectable with ``OUTLINE=base``, and
-its figures are those of release 1.0 (run r12, commit c17782e), as given in the run record r12 release
-1.0.
+Figures in this guide name the run that measured them. Run r27 is release 1.4 (commit 58e50bd), the
+database that the views come from. It lays out release 1.4's RTL with the flow of release 1.2 in the
+compact outline, which the Makefile builds with ``OUTLINE=compact``, the default. The die, macros, pin
+edges and supply grid are those of release 1.2, and every figure of the layout was measured again on
+r27. The outline of release 1.0 stays selectable with ``OUTLINE=base``. Its figures are those of release
+1.0 (run r12, commit c17782e), as given in the run record r12 release 1.0, and it has not been laid out
+with the RTL of release 1.4.
 
-Release 1.3
+Release 1.4
 ===========
 
-Release 1.3 adds the drive mute of the interface specification (section Drive mute) to release 1.2 by a
-functional ECO on its routed database. Its pins, outline, abstract and clock entry are release 1.2's,
-and its LEF is release 1.2's byte for byte (run r26). It contains 56,309 logic cells and 4,932 flops,
-three of them new, each in a scan chain of its own clock, so three chains are one flop longer. The
-controller must restart the loop after a mute as the interface specification describes. The timing
-models of release 1.3 differ from release 1.2's on most ports (``runs/r26_models.txt``): the
-``apb_paddr`` inputs need up to 0.36 ns more setup at the slow corner, and the drive ports' clock to
-output moves by -104 to +165 ps. Take release 1.3's models with its LEF. Release 1.3 is not signed off
-(run r26 misses setup on one new path by 0.116 ns), and the figures of this guide that do not name run
-r26 are release 1.2's.
+Release 1.4 is release 1.2 with the drive mute of the interface specification (section Drive mute) and
+five corrections of the RTL. The whole design was laid out again, run r27's sign-off passed, and so did
+the release run of run r28 on the same database. The chip sees these changes against release 1.2:
+
+* Function. With ``CONTROL[5]`` (``fault_mute``) set, the fault event that freezes the capture buffers
+  also mutes the drive, and ``STATUS[7]`` (``muted``) reports the mute. The controller must then restart
+  the loop as the interface specification describes. A ``COMMIT`` write starts a commit whatever its
+  byte strobes, and a staged write that ``rst_apb_n`` meets between its setup and access phases has no
+  effect. The polar amplitude integrator saturates instead of wrapping, turn markers before the first
+  alignment are ignored, and two feedforward updates of one entry that meet across a change of Lf both
+  count.
+* Pins. The die, core, macros, the 52 TopMetal2 supply straps and the LEF obstructions are release
+  1.2's, and no pin changed edge, layer or size. The pin placer placed the pins again, however, and 114
+  of the 266 pins moved along their edges (table below). Route the chip's wires to release 1.4's LEF.
+* Models. The block has four flops more than release 1.2, so scan chains 5 and 7 are two flops longer.
+  Its clock tree and port paths are new, and the mean clock arrivals moved by up to 0.049 ns (section
+  Clocks). Take release 1.4's Liberty models, SPEF and SDC together with its LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 20 44
+
+   * - Edge
+     - Pins
+     - Moved
+     - Largest move (um)
+     - Pins that stayed
+   * - North
+     - 113
+     - 108
+     - 241.92 (``apb_prdata[31]``)
+     - ``apb_paddr[1:0]``, ``apb_pprot[2:0]``
+   * - West
+     - 97
+     - 0
+     -
+     - All
+   * - East
+     - 33
+     - 5
+     - 16.80 (``drive_i[10]``)
+     - All but ``drive_i[10]``, ``drive_i[12]``, ``drive_q[4]``, ``drive_q[5]`` and ``drive_valid``
+   * - South
+     - 21
+     - 1
+     - 214.08 (``test_si[0]``)
+     - All but ``test_si[0]``
+
+The table compares the pin centres of run r27 with a rebuild of release 1.2 (commit 88e8779) whose
+abstract is release 1.2's LEF byte for byte. Among the moved pins are the clock entries of ``clk_evt``
+and ``clk_apb``, which lie 47.04 and 45.12 um further west. ``VDD`` and ``VSS`` are the other two pins.
 
 Outline
 =======
 
-The outline is fixed. The flow uses the same die and core coordinates in each run, so the macros, pins
-and supply straps do not move between runs.
+The outline is fixed. The flow uses the same die and core coordinates in each run, so the macros and
+supply straps do not move between runs. The pins keep their edges and segments, but they are placed
+again in each run (section Pins).
 
 .. list-table::
    :header-rows: 1
@@ -71,9 +112,7 @@ Every signal pin lies on the die edge, as a rectangle of 0.2 x 0.72 um on Metal2
 0.72 x 0.2 um on Metal3 (west and east). The segments are fixed by the macro positions. Within a segment
 the pin placer chooses each pin's place, so take the exact places from the LEF abstract of the drop. The
 probe and drive pins follow their registers, which the flow fixes at the west and east core edges before
-the pins are placed. The spans below are the pin centres of the r23 database. The probe pins spanned
-y 354.06 to 434.7 um in release 1.1 (run r15) and have moved, so route the detector's wires to the pins
-of release 1.2's LEF.
+the pins are placed. The spans below are the pin centres of the r27 database.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +123,7 @@ of release 1.2's LEF.
      - Ports
      - Pins
      - Segment (um)
-     - Pins in run r23 (um)
+     - Pins in run r27 (um)
    * - North
      - Metal2
      - ``apb_paddr[15:0]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[31:0]``,
@@ -105,7 +144,7 @@ of release 1.2's LEF.
      - ``drive_valid``, ``drive_i[15:0]``, ``drive_q[15:0]``
      - 33
      - y 18.9 to 434.7
-     - y 365.82 to 428.82
+     - y 362.46 to 428.82
    * - South
      - Metal2
      - ``clk_dsp``, ``rst_dsp_n``
@@ -119,13 +158,13 @@ of release 1.2's LEF.
      - x 17.76 to 315.36
      - x 18.72 to 314.4
 
-In the r23 database each input drives one cell besides any antenna diode, a ``sg13g2_buf_1`` except on
+In the r27 database each input drives one cell besides any antenna diode, a ``sg13g2_buf_1`` except on
 the clocks and ``test_si[0]``. The functional clocks drive their root multiplexer (``sg13g2_mux2_2``),
 ``scan_clk`` drives a ``sg13g2_buf_16``, and ``test_si[0]`` drives a hold delay cell
 (``sg13g2_dlygate4sd3_1``) that the hold repair at global routing placed at the pin. ``apb_paddr[1:0]``
 and ``apb_pprot[2:0]`` are accepted and not read, so they have no load. Every output, ``drive_valid``
 included, is driven by a ``sg13g2_buf_1``. The drive registers and their port buffers sit next to the
-pins, so no ``drive_*`` port net is longer than 91 um (``drive_q[7]``, routed, run r23), and the ECO left
+pins, so no ``drive_*`` port net is longer than 89 um (``drive_q[7]``, routed, run r27), and the ECO left
 their drivers as placed.
 
 Supplies
@@ -161,8 +200,8 @@ IR analysis assumes this. It takes every one of the 52 straps as fed over x 18 t
 
 The specification allows a static drop of 3% per rail. The drops of the chip's grid and of the block
 add, so the limit is shared between them. The block's own share, from the strap ends to the worst cell,
-is given below for 101.3 mW on the bench's workload at the typical corner (1.20 V), about 84 mA per
-rail, as measured in run r23.
+is given below for 101.68 mW on the bench's workload at the typical corner (1.20 V), about 85 mA per
+rail, as measured in run r27.
 
 .. list-table::
    :header-rows: 1
@@ -173,13 +212,13 @@ rail, as measured in run r23.
      - Share of 1.2 V
      - Left for the chip within 3%
    * - ``VDD``
-     - 2.89 mV
-     - 0.241%
-     - 2.76%
+     - 2.96 mV
+     - 0.246%
+     - 2.75%
    * - ``VSS``
-     - 2.90 mV
-     - 0.242%
-     - 2.76%
+     - 2.95 mV
+     - 0.246%
+     - 2.75%
 
 Clocks
 ======
@@ -187,14 +226,14 @@ Clocks
 Each functional clock enters at its pin and passes a test multiplexer (``u_clk_dsp_mux``,
 ``u_clk_evt_mux``, ``u_clk_apb_mux``). The block's own clock tree starts at the multiplexer output.
 ``scan_clk`` reaches all three multiplexers and runs only in scan test. The wire from the pin to its
-multiplexer is 111 um long on ``clk_evt``, 439 um on ``clk_apb`` and 670 um on ``clk_dsp`` (run r23), and
+multiplexer is 88 um long on ``clk_evt``, 412 um on ``clk_apb`` and 688 um on ``clk_dsp`` (run r27), and
 the arrivals below include it.
 
 The table gives the mean arrival at the block's registers after the clock pin in the func mode, from
-sign-off's clock check of run r23 (release 1.2). The mean is the reference edge of the port budgets.
-Release 1.2's clock tree is smaller than release 1.1's, and its means are 0.19 ns (``clk_dsp``, slow)
-earlier: a chip that balanced its clocks to release 1.1 (run r18: ``clk_dsp`` 2.315, 1.478 and 1.015 ns)
-must balance again to these figures or to release 1.2's views.
+sign-off's clock check of run r27. The mean is the reference edge of the port budgets. The means are
+up to 0.049 ns earlier than release 1.2's (``clk_dsp`` 2.124, 1.313 and 0.858 ns in run r23), so a chip
+that balanced its clocks to release 1.2 must balance them again to these figures or to release 1.4's
+views.
 
 .. list-table::
    :header-rows: 1
@@ -210,31 +249,31 @@ must balance again to these figures or to release 1.2's views.
    * - ``clk_dsp``
      - South, x 1002.72 um
      - 8.333
-     - 4,442
-     - 2.124
-     - 1.313
-     - 0.858
+     - 4,444
+     - 2.075
+     - 1.285
+     - 0.841
    * - ``clk_evt``
-     - North, x 868.32 um
+     - North, x 821.28 um
      - 8.0
      - 29
-     - 0.500
-     - 0.310
-     - 0.204
+     - 0.496
+     - 0.307
+     - 0.201
    * - ``clk_apb``
-     - North, x 865.44 um
+     - North, x 820.32 um
      - 20.0
-     - 458
-     - 1.040
-     - 0.641
-     - 0.411
+     - 460
+     - 1.002
+     - 0.617
+     - 0.397
 
 The ``clk_dsp`` count leaves out the ten scheduled SRAM clock pins. The skew schedule check, which takes
-the midpoint of early and late arrival, reads a ``clk_dsp`` insertion delay of 2.275 ns and a skew of
-0.409 ns among the unscheduled registers on sign-off's extraction (run r23, the arrivals delivered in
-``skew_arrivals.csv``), against the specification's 2.7 ns and 0.6 ns. The
-port registers lie within 0.080 ns (``clk_dsp``), 0.003 ns (``clk_evt``) and 0.174 ns (``clk_apb``) of
-their clock's mean at the slow corner (run r23).
+the midpoint of early and late arrival, reads a ``clk_dsp`` insertion delay of 2.168 ns and a skew of
+0.347 ns among the unscheduled registers on sign-off's extraction (run r27, the arrivals delivered in
+``skew_arrivals.csv``), against the specification's 2.7 ns and 0.6 ns. The port registers lie within
+0.078 ns (``clk_dsp``), 0.003 ns (``clk_evt``) and 0.181 ns (``clk_apb``) of their clock's mean at the
+slow corner (run r27).
 
 Balance each clock so that the block's registers and the chip registers that talk to them are clocked
 together. Your clock tree must therefore reach the block's clock pin earlier than those chip registers
@@ -257,20 +296,20 @@ mean ``clk_dsp`` arrival at the unscheduled registers.
    * - Offset
      - Clock pins
      - Plan
-     - Routed (run r23, sign-off's extraction)
+     - Routed (run r27, sign-off's extraction)
    * - S1
      - ``A_CLK`` and ``B_CLK`` of the four two-port macros
      - -0.8 ns
-     - -0.833 to -0.851 ns
+     - -0.828 to -0.853 ns
    * - S2
      - ``A_CLK`` of the two capture buffers
      - -0.8 ns
-     - -0.940 and -0.930 ns
+     - -0.938 and -0.918 ns
 
 The schedule never reaches the boundary. No SRAM pin connects to a port, no register group carries an
 offset, and every port register is on the balanced tree. The chip therefore sees one balanced arrival
 per clock, and the offsets need nothing from you. The offsets are tuned on the routed tree, where both
-the comb and the feedforward loop net to 0.000 ns (run r23), so the block's clock tree must stay as
+the comb and the feedforward loop net to 0.000 ns (run r27), so the block's clock tree must stay as
 delivered. The schedule (``constraints/skew_schedule.csv``) comes with the routed arrivals that
 ``make check-schedule`` read, as a record.
 
@@ -359,7 +398,7 @@ In functional use you tie ``test_mode`` and ``test_se`` low. ``test_so`` is then
 with ``test_mode`` at the end of each chain.
 
 Scan is full scan with eight chains, each inside one clock tree. ``scan_clk`` runs at 25 MHz. The
-lengths below are those of the r23 database, as the floorplan check traced them.
+lengths below are those of the r27 database, as the floorplan check traced them.
 
 .. list-table::
    :header-rows: 1
@@ -373,13 +412,13 @@ lengths below are those of the r23 database, as the floorplan check traced them.
      - 741
    * - 5
      - ``clk_dsp``
-     - 737
+     - 739
    * - 6
      - ``clk_evt``
      - 29
    * - 7
      - ``clk_apb``
-     - 458
+     - 460
 
 ``test_mode`` may change only while all three resets are asserted, or while all three functional clocks
 and ``scan_clk`` are stopped low with the resets inactive. The test multiplexers could otherwise cut a
@@ -428,12 +467,12 @@ The block leaves these checks and layers to the chip:
 
 * Fill and density. The block has filler cells in its rows, but no metal or active fill is drawn, and
   the density rules were not run. Fill the block's area with the chip and run the density rules there.
-* The kit's extra DRC rules. Sign-off ran the kit's main rules (590 rules, 0 markers in run r23) and left
+* The kit's extra DRC rules. Sign-off ran the kit's main rules (590 rules, 0 markers in run r27) and left
   the extra rules out, as the kit's release does for designs of over 10,000 cells. Run them on the chip
   if your sign-off needs them.
 * Antenna across the boundary. The block's antenna check saw only the block's own wire to each input.
-  The flow's antenna repair placed a diode (``sg13g2_antennanp``) on 15 of the 189 input nets where that
-  wire needed it (run r23), and the other inputs have none. Check each net that crosses the boundary
+  The flow's antenna repair placed a diode (``sg13g2_antennanp``) on 10 of the 189 input nets where that
+  wire needed it (run r27), and the other inputs have none. Check each net that crosses the boundary
   with your wire included, and add diodes on the chip side where the ratio is broken.
 * The supply drop up to the strap ends, within your share of the limit.
 
@@ -442,8 +481,8 @@ Views
 
 ``make views OUTLINE=compact`` builds the views of the drop into ``build/compact/handoff/``, from the
 routed database after the ECO and a sign-off output folder, by default ``build/signoff/llrf-compact/``.
-Release 1.2's views were built from the release run's folder (``SIGNOFF_OUT=build/compact/signoff-release``),
-and release 1.2 takes them from the database of run r23, and its run record (r23 release 1.2) lists each file's sha256.
+Release 1.4's views were built from the database and the sign-off folder of run r27, and its run record
+(r27 release 1.4) lists each file's sha256.
 
 .. list-table::
    :header-rows: 1
@@ -503,14 +542,13 @@ platform's own GDS step does.
 The Liberty models keep one clock-to-output table for early and late arrival. They are written with the
 select arcs of the three test clock multiplexers disabled (``constraints/llrf_func_model.sdc``):
 ``test_mode`` is held at 0 in mode ``func``, but the delay calculator still adds the select arc's output
-slew, from the slow ``test_mode`` net, to the late slew of each clock root. In release 1.1's sign-off
-(run r15) the late clock paths of ``clk_apb`` were therefore up to 11 ps longer than the early ones at
-the slow corner, and a model written without the additions gave the early arrivals of ``apb_prdata`` and
-``apb_pslverr`` up to 11.3 ps after the block's. With them, the timing-model check, which times the
-block with the same additions, finds all 245 ports of every corner within 1.9 ps on release 1.2 (run
-r23). Timed through the models, the late arrivals at the ``clk_apb`` outputs are that much earlier than
-in the block's sign-off, which keeps the pessimistic slew. These outputs have over 7.2 ns of setup slack
-(run r23).
+slew, from the slow ``test_mode`` net, to the late slew of each clock root. At the slow corner the
+select arcs add up to 14 ps to the late arrival at a ``clk_apb`` output (``apb_prdata[12]``, without
+derates, run r27), which a single table can't carry. The timing-model check, which times the block with
+the same additions, finds all 245 ports of every corner within 2.1 ps (run r27). Timed through the
+models, the late arrivals at the ``clk_apb`` outputs are therefore up to 14 ps earlier than in the
+block's sign-off, which keeps the pessimistic slew. These outputs have over 7.3 ns of setup slack (run
+r27).
 
 Check each file against the manifest when you take the drop. The run records in ``runs/`` belong to the
 drop and say which checks passed on the database that the views come from.

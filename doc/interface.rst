@@ -214,8 +214,8 @@ Drive mute
 
 With ``CONTROL.fault_mute`` in effect, the fault event that freezes the capture buffers also mutes the
 drive. ``drive_i`` and ``drive_q`` then carry 0 until the buffers are released, and ``drive_valid`` keeps
-repeating the ``probe_valid`` of each sample. With ``fault_mute`` clear, a fault only freezes the buffers
-and the block behaves exactly as release 1.2, cycle for cycle.
+repeating the ``probe_valid`` of each sample. With ``fault_mute`` clear, a fault only freezes the buffers,
+and the drive is never muted.
 
 Let F be the ``clk_dsp`` edge that takes the fault and freezes the buffers. The edges of the mute are
 counted from F.
@@ -275,7 +275,7 @@ After the release, capture buffer 1 writes again from sample b - 7, whose word h
 0, and sample b - 8 is never written.
 
 A fault taken at the boundary b of a commit that carries ``capture_rearm`` freezes and mutes at b, and the
-release at b + 1 then clears both, as the freeze alone did in release 1.2, so that fault leaves no trace.
+release at b + 1 then clears both, as it clears a freeze alone, so that fault leaves no trace.
 Because the crossing latency of a fault varies by one cycle, a fault event that arrives within a cycle of
 that boundary can end either way.
 

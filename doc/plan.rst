@@ -1389,46 +1389,13 @@ Arithmetic widths
    * - Decimators
      - A sum of 256 samples of 16 bits needs 24 bits.
 
-Drive mute ECO
---------------
+Layout of the drive mute
+------------------------
 
-Release 1.3 adds the drive mute to release 1.2 without a new layout, because the chip integrates release
-1.2's pins, outline, abstract and clock entry. The RTL of release 1.2 stays in ``rtl/`` and the change is
-the patch ``eco/fault_mute.patch``, which make applies to a copy. Release 1.2 has no spare cells, so the
-ECO adds cells on free sites and changes every layer, and no cell of release 1.2 moves. ``make mute`` runs
-it on release 1.2's routed database ``7_eco`` in these steps, each of which writes a database:
-
-#. Synthesize the patched RTL with the flow's own settings (``make mute-synth``), so that registers keep
-   release 1.2's names.
-#. Copy the fan-in cone of each changed register from that netlist into the database
-   (``eco/mute_netlist.py``), down to register outputs, ports and tie cells. The changed registers are the
-   three new ones (``u_apb.staged_control[5]``, ``u_config.cfg_fault_mute``, ``u_capture.muted``) and
-   those whose next state the patch changes, listed in ``eco/fault_mute.registers``: the 32 drive
-   registers, ``u_apb.apb_prdata[5]`` and ``u_config.rb_data[7]``. Gates that then drive nothing are
-   removed. Each new register is a scan flop on the nearest leaf buffer of its clock that drives fewer than eight
-   sinks, within 30 um of it, takes its reset and scan enable from a nearby register of the same clock and
-   reset, and is stitched into the chain just ahead of the nearest such register (``8_1_netlist``).
-#. Legalize the new cells, each next to the centre of the cells it connects and the gate that drives a
-   register's D pin beside that register, with every cell of release 1.2 locked, and stop if any of them
-   moved (``8_2_place``).
-#. Give each net of release 1.2 that gained loads a buffer beside its driver that takes them, so that
-   release 1.2's paths see one short extra load. Then repair slew, load and setup on the nets that new
-   cells drive, with every other cell and net marked don't-touch, and stop if a cell of release 1.2
-   changed size (``8_3_repair``).
-#. Route again every net on a new cell and every net that gained or lost a pin, with the flow's layers and
-   capacities, repair antennas and fill (``8_4_route``). One pin of each such net is held off while
-   incremental routing starts, because the router reroutes only nets whose pins it saw change.
-#. Extract, time both modes at both corners, and stop unless setup, hold and shift hold keep release 1.1's
-   margins and no slew or load limit is broken (``8_mute``).
-
-The timing of the new logic is easy. The drive registers keep their places beside the east pins, and the
-mute adds one gate between stage 8 and stage 9, whose path has most of a cycle to spare. ``muted`` is set
-from the fault pulse and the shadow bit, both registers, and drives the 32 gates through a small buffer
-tree. The APB read paths run on ``clk_apb`` at 20 ns. Release 1.3's sign-off configuration
-(``signoff/llrf_mute.toml``) adds a ``[frozen]`` table with release 1.2's database as its start, which
-keeps ports, pins, pin order, outline, placement and clock tree, and names each removed cell and each new
-sink of the clock tree as an exception. Its synthesized netlist is release 1.3's, so the equivalence check
-proves the ECO database against the patched RTL.
+Release 1.3 added the drive mute to release 1.2's routed database as a functional ECO, whose scripts stay
+in ``eco/`` and run at commit 6eaa5d2 (run r26, not signed off). Release 1.4 carries the drive mute in
+``rtl/`` together with five mends of the RTL, and the flow of release 1.2 lays the whole design out again
+on the compact outline, so the pins are placed again and the abstract is release 1.4's own.
 
 Measured figures
 ----------------
@@ -1437,7 +1404,7 @@ The figures below come from the runs named in the last column, which are recorde
 run table. Runs r04 to r08 lay out the RTL frozen at commit 07870c5, and runs r11 to r23 the RTL of
 commit 5be0325, which release 1.0 (run r12, 1.0 outline), release 1.1 (run r18, compact outline) and
 release 1.2 (run r23, compact outline with the tree sized to its loads) sign off. Run r18's placement and
-routing are those of run r13.
+routing are those of run r13. Run r27 lays out release 1.4's RTL (commit 58e50bd) with release 1.2's flow.
 
 .. list-table::
    :header-rows: 1
@@ -1449,55 +1416,55 @@ routing are those of run r13.
      - Run
    * - Standard cells after synthesis
      - 31,000
-     - 50,310 at four taps, 56,085 at three taps at freeze, 56,285 in the release
-     - r01, r04, r12
+     - 50,310 at four taps, 56,085 at three taps at freeze, 56,285 in the release; release 1.4 56,896
+     - r01, r04, r12, r27
    * - ``COMB_TAPS`` after trial synthesis
      - 4
      - 3
      - r01
    * - Standard-cell area
      - 0.55 mm\ :sup:`2`
-     - 0.765 mm\ :sup:`2` at freeze, 0.959 mm\ :sup:`2` routed; release 1.2 0.918 mm\ :sup:`2`
-     - r04, r12, r23
+     - 0.765 mm\ :sup:`2` at freeze, 0.959 mm\ :sup:`2` routed; release 1.2 0.918 mm\ :sup:`2`; release
+       1.4 0.929 mm\ :sup:`2`
+     - r04, r12, r23, r27
    * - Die size
      - 2,008 x 1,350 um (core and 17.5 um margins)
      - 2,152.6 x 1,432.6 um; compact outline 2,062.5 x 1,375.0 um
      - r04, fixed from r10 on; r13
    * - Utilization at the floorplan
      - 56%, compact outline 61.5%
-     - 56.48% at freeze, 56.35% for the released RTL, 61.52% in the compact outline
-     - r04, r11, r13
+     - 56.48% at freeze, 56.35% for the released RTL, 61.52% in the compact outline; release 1.4 62.00%
+     - r04, r11, r13, r27
    * - Placed worst setup slack, slow corner
      - above -0.42 ns
      - -0.108 ns legalized, +0.061 ns repaired at freeze. Released RTL: -0.326 ns legalized, +0.001 ns
        repaired. Compact outline: -0.774 ns legalized, +0.006 ns repaired; with the probe registers at
-       their pins -0.355 ns legalized, -0.010 ns repaired
-     - r04, r11, r13, r23
+       their pins -0.355 ns legalized, -0.010 ns repaired. Release 1.4: -0.023 ns legalized, +0.076 ns
+       repaired
+     - r04, r11, r13, r23, r27
    * - Hold-buffer share of standard-cell area
      - below 8%
-     - 0.54% (315 delay cells); compact outline 0.54% (318); release 1.2 0.61% (341)
-     - r12, r18, r23
+     - 0.54% (315 delay cells); compact outline 0.54% (318); release 1.2 0.61% (341); release 1.4 0.57%
+       (325)
+     - r12, r18, r23, r27
    * - ``clk_dsp`` insertion delay, skew
      - 2.7 ns, 0.6 ns at most
      - 2.320 ns, 0.227 ns (routed); compact outline 2.382 ns, 0.265 ns; release 1.2 2.190 ns, 0.375 ns (2.275 ns, 0.409 ns on
-       sign-off's extraction)
-     - r12, r18, r23
+       sign-off's extraction); release 1.4 2.106 ns, 0.340 ns (2.168 ns, 0.347 ns)
+     - r12, r18, r23, r27
    * - Routed offsets S1, S2
      - -0.8 ns
      - S1 -0.829 to -0.839 ns, S2 -0.795 and -0.806 ns; compact outline S1 -0.830 to -0.839 ns, S2
        -0.806 and -0.819 ns; release 1.2 S1 -0.801 to -0.818 ns, S2 -0.908 and -0.898 ns (S1 -0.833
-       to -0.851 ns, S2 -0.940 and -0.930 ns on sign-off's extraction)
-     - r12, r18, r23
+       to -0.851 ns, S2 -0.940 and -0.930 ns on sign-off's extraction); release 1.4 S1 -0.799 to -0.820
+       ns, S2 -0.907 and -0.888 ns (S1 -0.828 to -0.853 ns, S2 -0.938 and -0.918 ns)
+     - r12, r18, r23, r27
    * - Static drop, VDD and VSS
      - below 3%
-     - 0.325% on VDD, 0.317% on VSS; compact outline 0.313% and 0.311%; release 1.2 0.241% and 0.242%
-     - r12, r18, r23
+     - 0.325% on VDD, 0.317% on VSS; compact outline 0.313% and 0.311%; release 1.2 0.241% and 0.242%;
+       release 1.4 0.246% and 0.246%
+     - r12, r18, r23, r27
    * - Power on the workload, typical corner
      - 103.3 mW budget for release 1.2, 111.0 mW goal
-     - 120.4 mW, compact outline 120.5 mW; release 1.2 101.33 mW; release 1.3 101.43 mW
-     - r12, r18, r23, r26
-   * - Drive mute ECO on release 1.2's database
-     - no cell of release 1.2 moves
-     - 442 cells added, 15 removed, 0 resized, 0 moved, 979 nets rerouted; setup -0.116 ns on the new
-       ``rb_data[7]`` cone and +0.136 ns on release 1.2's worst path, so release 1.3 is not signed off
-     - r26
+     - 120.4 mW, compact outline 120.5 mW; release 1.2 101.33 mW; release 1.4 101.68 mW
+     - r12, r18, r23, r27

@@ -254,6 +254,24 @@ that gives the figure.
      - --
      - 0 (main rules)
      - 921,405
+   * - r27
+     - 58e50bd, from an empty build folder
+     - ``make signoff`` of release 1.4 (flow, ECO, GDS, sign-off, own checks); SIGNOFF PASS
+     - +0.237 routed (``u_comb.step_i[14]``)
+     - 0.000
+     - +0.063 (fast, both modes), +0.151 (output ``drive_q[14]``)
+     - 0
+     - 0 (main rules)
+     - 929,205 (ECO, fill excluded)
+   * - r28
+     - a6ace3e, r27's build folder; release run at a50931f
+     - ``make signoff`` with the rule bench, every stage up to date, then the release run
+     - r27's database
+     - r27's
+     - r27's
+     - --
+     - r27's
+     - r27's
 
 Records of the runs that decided something:
 
@@ -306,14 +324,16 @@ Records of the runs that decided something:
   and release 1.2's worst path slowed by the cones' loads.
 * `r26 release 1.3 <r26_mute_release.rst>`_: release 1.3 from ``make signoff``, SIGNOFF FAIL on one path of
   the new ``rb_data[7]`` cone, the frozen and equivalence figures, release 1.2 against 1.3.
+* `r27 release 1.4 <r27_release.rst>`_: release 1.4 laid out by the flow from an empty build folder, its
+  sign-off and release run (r28), release 1.2 against 1.4, the views and their sums.
 
 Generated files: ``signoff.csv`` is written by ``signoff run --record``, its ``llrf`` rows with
-``signoff/llrf.toml`` (run r12), its ``llrf-compact`` rows with ``signoff/llrf_compact.toml`` (run r23;
-run r18's are at commit 547a367) and its ``llrf-mute`` rows with ``signoff/llrf_mute.toml`` (run r26, whose
-sign-off failed),
-and sign-off's record check compares later runs with them. ``layout.png`` is drawn by ``make picture``,
-with the cells of the drive mute ECO marked, and ``routed.png`` by ``make routed-picture``, both from the
-r26 database. The ``*_excerpts.txt`` files are written by ``scripts/run_excerpts.py`` from the sign-off
-folder and the log of ``make checks`` of their run, with the build folder's paths cut to the repository's,
-``r26_models.txt`` by ``scripts/compare_models.py`` from the timing models of release 1.2 and 1.3, and the
-``*_power.txt`` files by ``scripts/power_report.py`` (``make power-report``) from their run's sign-off folder.
+``signoff/llrf.toml`` (run r12), its ``llrf-compact`` rows with ``signoff/llrf_compact.toml`` (run r28;
+run r23's are at commit 88e8779 and run r18's at commit 547a367) and its ``llrf-mute`` rows with
+release 1.3's configuration (run r26, whose sign-off failed), and sign-off's record check compares later
+runs with them. ``layout.png`` is drawn by ``make picture`` and ``routed.png`` by ``make routed-picture``,
+both from the r27 database. The ``*_excerpts.txt`` files are written by ``scripts/run_excerpts.py`` from
+the sign-off folder and the log of ``make checks`` of their run, with the build folder's paths cut to the
+repository's, ``r26_models.txt`` by ``scripts/compare_models.py`` from the timing models of release 1.2
+and 1.3, and the ``*_power.txt`` files by ``scripts/power_report.py`` (``make power-report``) from their
+run's sign-off folder.
