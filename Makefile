@@ -90,9 +90,15 @@ floorplan: synth
 	$(call stage,floorplan,synth,Floorplan|Scan and power grid,$(FLOORPLAN_FILES),$(RESULTS)/2_floorplan.odb,\
 	  $(ORFS) do-floorplan)
 
+# Pass the database on where the floorplan placed the pins
+# ORFS clears the floorplan's settings before its pin step, so its own test of
+# FOOTPRINT_TCL there fails and the io placer stops on the placed pins.
+PLACE_IO = $(if $(wildcard flow/pins_$(OUTLINE).tcl),cp $(RESULTS)/3_1_place_gp_skip_io.odb $(RESULTS)/3_2_place_iop.odb,\
+  $(ORFS) do-3_2_place_iop)
+
 global-place: floorplan
 	$(call stage,global-place,floorplan,Placement,$(GLOBAL_PLACE_FILES),$(RESULTS)/3_3_place_gp.odb,\
-	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	  $(ORFS) do-3_1_place_gp_skip_io && $(PLACE_IO) && $(ORFS) do-3_3_place_gp)
 
 legal: global-place
 	$(call stage,legal,global-place,Placement|Legalization reach,$(LEGAL_FILES),$(RESULTS)/3_5_place_dp.odb,\
