@@ -36,9 +36,10 @@ SHELL := /bin/bash
 
 # Files that each stage reads
 SYNTH_FILES := constraints/llrf_flow.sdc flow/sram_margin.py $(sort $(wildcard rtl/*.sv))
-FLOORPLAN_FILES := $(OUTLINE_FILE) $(wildcard flow/pins_$(OUTLINE).tcl) flow/netlist.tcl flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl \
+FLOORPLAN_FILES := $(OUTLINE_FILE) flow/netlist.tcl flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl \
   flow/io.tcl flow/scan.tcl flow/pdn.tcl
-GLOBAL_PLACE_FILES := flow/global_place.tcl flow/input_stage.tcl flow/output_stage.tcl flow/scan.tcl
+PIN_FILE := $(wildcard flow/pins_$(OUTLINE).tcl)
+GLOBAL_PLACE_FILES := $(PIN_FILE) flow/global_place.tcl flow/input_stage.tcl flow/output_stage.tcl flow/scan.tcl
 LEGAL_FILES := flow/sram_buffers.tcl
 CTS_FILES := flow/halos.tcl flow/cts_pre.tcl flow/skew.tcl flow/cts.tcl constraints/llrf_flow.sdc constraints/llrf_flow_tree.sdc \
   constraints/skew_schedule.csv
@@ -90,10 +91,11 @@ floorplan: synth
 	$(call stage,floorplan,synth,Floorplan|Scan and power grid,$(FLOORPLAN_FILES),$(RESULTS)/2_floorplan.odb,\
 	  $(ORFS) do-floorplan)
 
-# Pass the database on where the floorplan placed the pins
-# ORFS clears the floorplan's settings before its pin step, so its own test of
-# FOOTPRINT_TCL there fails and the io placer stops on the placed pins.
-PLACE_IO = $(if $(wildcard flow/pins_$(OUTLINE).tcl),cp $(RESULTS)/3_1_place_gp_skip_io.odb $(RESULTS)/3_2_place_iop.odb,\
+# Place the pins from the outline's pin file, where it has one
+# The pins take their places where the io placer would run, so that global
+# placement without them comes first as before.
+PLACE_IO = $(if $(PIN_FILE),printf '%s\n' 'read_db $(RESULTS)/3_1_place_gp_skip_io.odb' 'source $(PIN_FILE)' \
+  'write_db $(RESULTS)/3_2_place_iop.odb' > $(WORK)/place_pins.tcl && $(OPENROAD) $(WORK)/place_pins.tcl > $(WORK)/place_pins.log,\
   $(ORFS) do-3_2_place_iop)
 
 global-place: floorplan

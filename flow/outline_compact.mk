@@ -16,8 +16,3 @@ export LLRF_DIE_AREA_MAX = 2837000
 # them about the same room to gather around their nets, relative to the mean,
 # as 0.55 did in the 1.0 outline.
 export PLACE_DENSITY = 0.60
-
-# Pins
-# The chip integrates release 1.2's abstract, so the compact outline keeps
-# every pin where release 1.2 placed it, and the io placer does not run.
-export FOOTPRINT_TCL = $(LLRF_ROOT)/flow/pins_compact.tcl
