@@ -46,12 +46,6 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
 export SYNTH_ARGS = -booth
-# ABC takes the pad cells of the kit's I/O library for buffers unless they
-# are barred, and timing-driven global placement then stops on them
-# (RSZ-2001).
-export DONT_USE_CELLS += sg13g2_IOPadIn sg13g2_IOPadOut4mA sg13g2_IOPadOut16mA sg13g2_IOPadOut30mA \
-  sg13g2_IOPadTriOut4mA sg13g2_IOPadTriOut16mA sg13g2_IOPadTriOut30mA \
-  sg13g2_IOPadInOut4mA sg13g2_IOPadInOut16mA sg13g2_IOPadInOut30mA
 
 # Floorplan
 # Each outline has its own file of coordinates, named by LLRF_OUTLINE, so
