@@ -272,6 +272,15 @@ that gives the figure.
      - --
      - r27's
      - r27's
+   * - r29
+     - 3e029d8 to e22c508, from an empty build folder
+     - release 1.4 with release 1.2's pins, and then with the pad cells barred; ECO stopped on slew
+     - -0.144 (ECO, sign-off's parasitics before routing), +0.174 (ECO's view after)
+     - not kept
+     - +0.072 (ECO's view)
+     - 0
+     - not run
+     - not kept
 
 Records of the runs that decided something:
 
@@ -326,6 +335,8 @@ Records of the runs that decided something:
   the new ``rb_data[7]`` cone, the frozen and equivalence figures, release 1.2 against 1.3.
 * `r27 release 1.4 <r27_release.rst>`_: release 1.4 laid out by the flow from an empty build folder, its
   sign-off and release run (r28), release 1.2 against 1.4, the views and their sums.
+* `r29 release 1.4 with release 1.2's pins <r29_pins_trial.rst>`_: the pins kept, the pad cells that ABC
+  used as buffers, and the ECO's stop on slew at a drive register.
 
 Generated files: ``signoff.csv`` is written by ``signoff run --record``, its ``llrf`` rows with
 ``signoff/llrf.toml`` (run r12), its ``llrf-compact`` rows with ``signoff/llrf_compact.toml`` (run r28;

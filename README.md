@@ -136,7 +136,16 @@ folder. Release 1.3 (run r26, not signed off) is in its record.
   pins moved along their edges, 108 of the 113 north pins by up to 241.92 um (`apb_prdata[31]`), five
   east drive pins by up to 16.80 um and `test_si[0]` by 214.08 um (run r27 against release 1.2 built
   again at 88e8779). The chip's wires must be routed to release 1.4's LEF. Release 1.2's timing models
-  were not built again, so the models of the two releases were not compared.
+  were not built again, so the models of the two releases were not compared. Run r29 kept release 1.2's
+  pins (commits 3e029d8 to e22c508) and did not close: after routing, the ECO read -0.646 ns of setup at
+  `u_comb.step_i[14]` on sign-off's parasitics and stopped on slew at `u_output.drive_i[1]` (2.534 of
+  2.507 ns), so the flow is run r27's again
+  ([runs/r29_pins_trial.rst](runs/r29_pins_trial.rst)).
+- Release 1.4's synthesized netlist holds 11 pad cells of the kit's I/O library (`sg13g2_IOPadIn`,
+  `sg13g2_IOPadOut4mA`) that ABC used as buffers. Run r27's repairs removed all of them, and its database
+  has none (equivalence, LVS and DRC pass), but with release 1.2's pins global placement stopped on one
+  (RSZ-2001, run r29). Barring them in synthesis (commit e22c508) is not in the released flow, since its
+  run did not close.
 - Two mutants are left uncaught and are argued equivalent at the ports, by analysis and simulation, not
   proved. `u_comb.write_allowed` stuck at 1 (default draw) adds comb-average writes only at the two edges
   after a clear sweep, whose data are 0 on entries that the sweep has just cleared (`tb/notes.rst`; a
