@@ -547,6 +547,10 @@ Where the order is free, either outcome is correct, and the testbench must accep
      - Fault event, ``CAPTURE`` read in flight
      - Order free. The read returns either PSLVERR with data 0, or the word of the frozen buffer
    * - Capture freeze
+     - Release by a commit that carries ``capture_rearm``, ``CAPTURE`` read in flight
+     - Order free. The read returns either the word of the frozen buffer at its address, or PSLVERR with
+       data 0
+   * - Capture freeze
      - Fault event, rearm command at the same edge
      - The fault wins and the buffers stay frozen. A mute stays, and is set if ``fault_mute`` is in effect
    * - Drive mute

@@ -154,13 +154,16 @@ module llrf_rules_tb;
     end
   end
 
+  // A run can stretch one low phase of clk_apb by apb_slip to move its edges against clk_dsp
+  real apb_slip = 0.0;
   initial begin
     #2.9;
     forever begin
       clk_apb = 1;
       #10.0;
       clk_apb = 0;
-      #10.0;
+      #(10.0 + apb_slip);
+      apb_slip = 0.0;
     end
   end
 
@@ -1115,6 +1118,108 @@ module llrf_rules_tb;
     end
   endtask
 
+  // Freeze the buffers with a fault and read words first and second of buffer 1
+  task automatic freeze_pair(input int first, input int second, output logic [31:0] first_word, output logic [31:0] second_word);
+    logic [31:0] value;
+    send_events(CODE_FAULT, 1);
+    wait_cycles(20);
+    apb_read(A_STATUS, value);
+    check(value[ST_FROZEN], $sformatf("STATUS %h after a fault", value));
+    read_capture(1, first, 0, first_word);
+    read_capture(1, second, 0, second_word);
+    $display("read_release: fault strobed in cycle %0d, buffer 1 words %0d and %0d hold %h and %h", strobe_cycle, first, second,
+             first_word, second_word);
+    check(first_word != second_word, $sformatf("set-up: buffer 1 words %0d and %0d both hold %h", first, second, first_word));
+  endtask
+
+  // A CAPTURE read that meets the release returns PSLVERR or the frozen word
+  task automatic run_read_release();
+    logic [15:0] address [] = '{A_KP, A_CONTROL};
+    logic [31:0] data [] = '{32'h0000_0800, PI_ENABLE};
+    int first = 20;
+    int second = 60;
+    logic [31:0] first_word;
+    logic [31:0] second_word;
+    logic [31:0] value;
+    logic [31:0] read_data;
+    bit error;
+    bit done;
+    int boundary;
+    int served;
+    int refused;
+    real offset;
+    realtime edge_time;
+    realtime setup;
+    string outcome;
+    watchdog_ns = 1.3e5;
+
+    // Ramp the klystron input, so every buffer 1 word differs
+    fork
+      forever begin
+        @(posedge clk_dsp);
+        kly_i = 16'(cycle);
+        kly_q = 16'(-3 * cycle);
+      end
+    join_none
+    power_up();
+    commit_first(address, data);
+    freeze_pair(first, second, first_word, second_word);
+
+    // Sweep the setup edge of the second read across the release
+    served = 0;
+    refused = 0;
+    for (int attempt = 0; attempt < 25; attempt++) begin
+      offset = -70.0 + 2.5 * attempt;
+
+      // Leave the first word at the buffer output
+      read_capture(1, first, 0, value);
+      check(value == first_word, $sformatf("offset %0.1f ns: buffer 1 word %0d reads %h, frozen word %h", offset, first, value,
+            first_word));
+
+      // Release at the next boundary
+      apb_write(A_CONTROL, PI_ENABLE | CAPTURE_REARM);
+      request_commit(4'hF, boundary);
+
+      // Stretch clk_apb once, so one of its rising edges falls offset ns after edge b
+      // Whole clk_apb cycles alone would reach 5 of every 12 clk_dsp edges, and could miss the one after the release.
+      wait_cycle(boundary - 40);
+      edge_time = $realtime - period_dsp / 2.0 + 40.0 * period_dsp;
+      setup = edge_time + offset;
+      @(posedge clk_apb);
+      apb_slip = (setup - $realtime) - 20.0 * $floor((setup - $realtime) / 20.0);
+      #(setup - 10.0 - $realtime);
+      apb_access(0, A_CAPTURE | 16'(1 << 12) | 16'(second << 3), 32'h0, 4'h0, read_data, error, done);
+
+      // Judge the answer
+      if (!done) outcome = "no answer";
+      else if (error) outcome = read_data == 0 ? "PSLVERR" : $sformatf("PSLVERR with data %h", read_data);
+      else if (read_data == second_word) outcome = "data of the frozen word";
+      else if (read_data == first_word) outcome = $sformatf("data %h of word %0d, stale", read_data, first);
+      else outcome = $sformatf("data %h, not the frozen word", read_data);
+      $display("read_release: offset %0.1f ns, setup edge at %0t, boundary %0d, answered in cycle %0d, %s", offset, setup,
+               boundary, cycle, outcome);
+      check(done, $sformatf("offset %0.1f ns: CAPTURE read of word %0d did not complete", offset, second));
+      if (done && error) begin
+        check(read_data == 0, $sformatf("offset %0.1f ns: PSLVERR with data %h", offset, read_data));
+        refused++;
+      end
+      if (done && !error) begin
+        check(read_data == second_word, $sformatf("offset %0.1f ns: buffer 1 word %0d reads %h, frozen word %h", offset, second,
+              read_data, second_word));
+        if (read_data == second_word) served++;
+      end
+
+      // Check the release, then freeze the new words
+      poll_commit(boundary);
+      apb_read(A_STATUS, value);
+      check(!value[ST_FROZEN], $sformatf("offset %0.1f ns: STATUS %h after the release", offset, value));
+      wait_cycle(boundary + 100);
+      freeze_pair(first, second, first_word, second_word);
+    end
+    $display("read_release: %0d reads served, %0d refused", served, refused);
+    check(served > 0 && refused > 0, $sformatf("the sweep did not cross the release, %0d served and %0d refused", served, refused));
+  endtask
+
   // Run selection
   initial begin
     #2.0;
@@ -1136,6 +1241,7 @@ module llrf_rules_tb;
       "commit_again": run_commit_again();
       "reset_kly": run_reset_kly();
       "reset_capture": run_reset_capture();
+      "read_release": run_read_release();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);

@@ -155,7 +155,13 @@ folder. Release 1.3 (run r26, not signed off) is in its record.
 - Three runs of the rule bench catch their mutant at one clock phase only (`commit_again` in the first
   of its eight commits, `reset_kly` when the fault is taken at edge 10, `rearm_align` by aiming a
   marker and a fault at one edge), and `reset_capture` rests on the plan's edge for capture buffer 0.
-  They hold at the bench's fixed clocks; other clock phases could weaken them. Local Verilator builds of
+  They hold at the bench's fixed clocks; other clock phases could weaken them. `read_release` is of the
+  same kind: a `CAPTURE` read whose error flag is judged one `clk_dsp` edge before the buffer is read
+  (`rtl/llrf_capture.sv`, `if (rd_pulse)` inverted) answers a read that meets a release with the
+  previous read's word and no PSLVERR, but only in 3 of the run's 25 read starts, those 42.5 to 37.5 ns
+  before the release boundary (runs on a copy of `rtl/` with that change; the mutation check's default
+  draw does not include it). The same fault turns a read that meets a fault event into PSLVERR with data
+  0, which the specification allows, so no output shows that half of it. Local Verilator builds of
   the benches with `+verilator+rand+reset+1` stop at 1 ns on the two-port wrapper's assertion for
   address 511; sign-off's own builds are not affected, and the cause was not traced.
 - A boundary that raises Dp while the klystron window is open can extend the window to up to 383
