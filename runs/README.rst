@@ -281,6 +281,24 @@ that gives the figure.
      - 0
      - not run
      - not kept
+   * - r30
+     - a00faf6, from an empty build folder
+     - ``make signoff`` of release 1.4 again (flow, ECO, GDS, sign-off, own checks); SIGNOFF PASS
+     - +0.237 routed, r28's record unchanged
+     - 0.000
+     - +0.063 (fast, both modes)
+     - 0
+     - 0 (main rules)
+     - r27's
+   * - r31
+     - a150715, r30's build folder
+     - ``make signoff`` with the rule bench's ``read_release``, every stage up to date; SIGNOFF PASS
+     - r30's database
+     - r30's
+     - r30's
+     - --
+     - r30's
+     - r30's
 
 Records of the runs that decided something:
 
@@ -337,6 +355,8 @@ Records of the runs that decided something:
   sign-off and release run (r28), release 1.2 against 1.4, the views and their sums.
 * `r29 release 1.4 with release 1.2's pins <r29_pins_trial.rst>`_: the pins kept, the pad cells that ABC
   used as buffers, and the ECO's stop on slew at a drive register.
+* `r30 and r31 <r30_rerun.rst>`_: release 1.4's flow again from an empty build folder with r28's record
+  unchanged, and its sign-off with the rule bench's ``read_release``.
 
 Generated files: ``signoff.csv`` is written by ``signoff run --record``, its ``llrf`` rows with
 ``signoff/llrf.toml`` (run r12), its ``llrf-compact`` rows with ``signoff/llrf_compact.toml`` (run r28;

@@ -53,6 +53,11 @@ checkout of commit a50931f, which adds r28's record, on the same build folder, e
 checks pass, the record check among them. The record, with release 1.2 against release 1.4, is
 [runs/r27_release.rst](runs/r27_release.rst).
 
+Run r30 repeated r27's `make signoff NUM_CORES=8` from an empty build folder at commit a00faf6 (2,451 s
+for the flow): SIGNOFF PASS with r28's record unchanged, and the own checks passed. Run r31 signed off
+commit a150715, which adds the rule bench's `read_release` run, on r30's build folder: SIGNOFF PASS, with
+the same coverage, mutant and timing figures ([runs/r30_rerun.rst](runs/r30_rerun.rst)).
+
 Release 1.2 recovers power on the compact outline. The RTL, constraints, testbench, outline, macros, halos
 and pin edges are those of release 1.1. The clock tree is sized to its loads (`sg13g2_buf_2` leaves,
 `sg13g2_buf_2` to `sg13g2_buf_8` trunk cells, `sg13g2_buf_16` only in the SRAM clock branch and at
