@@ -648,6 +648,14 @@ synchronized too (``dsp_sees_apb_reset``, ``dsp_sees_evt_reset``, ``apb_sees_dsp
 asynchronously by a foreign reset. A reset of one domain alone therefore never creates, repeats or tears
 a transfer.
 
+The copies have no reset of their own, because their true value does not depend on the receiving
+domain's reset. Each follows the other domain's reset level at every edge of its own clock, also while
+its own domain is in reset, so it already holds that level when its domain leaves reset and takes its
+first transfer. Each reset is held for at least 80 ns with all functional clocks running, which is at
+least four edges of every functional clock and more than the two that a copy needs. With ``rst_dsp_n``
+held, the APB slave therefore refuses a ``COMMIT`` write or a readback from its first access after
+``rst_apb_n`` ends, at edge a + 3, without wait states.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 42 42

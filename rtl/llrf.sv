@@ -108,35 +108,40 @@ module llrf #(
   );
 
   // Foreign resets seen in each domain, assertion synchronized too
+  // The copies have no reset of their own. Each follows the other domain's
+  // reset level on every edge of its own clock, also while its own domain is
+  // in reset, so it already holds that level when its own domain leaves
+  // reset (the reset ports are held for at least 80 ns with all functional
+  // clocks running).
   logic dsp_sees_apb_reset_sync;
   logic dsp_sees_evt_reset_sync;
   logic apb_sees_dsp_reset_sync;
   logic evt_sees_dsp_reset_sync;
 
-  llrf_sync u_dsp_sees_apb_reset (
+  llrf_sync #(.CLEAR(1'b0)) u_dsp_sees_apb_reset (
     .clk   (clk_dsp_root),
-    .rst_n (rst_dsp_sync_n),
+    .rst_n (1'b1),
     .d     (~rst_apb_sync_n),
     .q     (dsp_sees_apb_reset_sync)
   );
 
-  llrf_sync u_dsp_sees_evt_reset (
+  llrf_sync #(.CLEAR(1'b0)) u_dsp_sees_evt_reset (
     .clk   (clk_dsp_root),
-    .rst_n (rst_dsp_sync_n),
+    .rst_n (1'b1),
     .d     (~rst_evt_sync_n),
     .q     (dsp_sees_evt_reset_sync)
   );
 
-  llrf_sync u_apb_sees_dsp_reset (
+  llrf_sync #(.CLEAR(1'b0)) u_apb_sees_dsp_reset (
     .clk   (clk_apb_root),
-    .rst_n (rst_apb_sync_n),
+    .rst_n (1'b1),
     .d     (~rst_dsp_sync_n),
     .q     (apb_sees_dsp_reset_sync)
   );
 
-  llrf_sync u_evt_sees_dsp_reset (
+  llrf_sync #(.CLEAR(1'b0)) u_evt_sees_dsp_reset (
     .clk   (clk_evt_root),
-    .rst_n (rst_evt_sync_n),
+    .rst_n (1'b1),
     .d     (~rst_dsp_sync_n),
     .q     (evt_sees_dsp_reset_sync)
   );

@@ -41,7 +41,7 @@ reason = "test_mode bypasses the reset synchronizers, so the raw resets reach th
 scheme = "synchroniser"
 from = ["u_rst_dsp_sync.stage2", "u_rst_evt_sync.stage2", "u_rst_apb_sync.stage2"]
 to = ["u_dsp_sees_apb_reset.stage1", "u_dsp_sees_evt_reset.stage1", "u_apb_sees_dsp_reset.stage1", "u_evt_sees_dsp_reset.stage1"]
-reason = "Each domain sees the other domains' resets through a two-stage llrf_sync of their active level, assertion included, so crossing ends are cleared synchronously at an edge of their own clock."
+reason = "Each domain sees the other domains' resets through a two-stage llrf_sync of their active level, assertion included, so crossing ends are cleared synchronously at an edge of their own clock. The copies have no reset of their own and follow the level also while their own domain is in reset."
 
 # Commit and readback handshakes
 [[crossing]]
