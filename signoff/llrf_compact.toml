@@ -40,4 +40,5 @@ top = "llrf_rules_tb"
 files = ["tb/llrf_rules_tb.sv"]
 plusargs = ["+test=commit_strobe", "+test=amp_clamp", "+test=early_marker", "+test=apb_reset", "+test=ff_update",
   "+test=fault_hold", "+test=scan_reset", "+test=capture_kly", "+test=scan_event", "+test=evt_release",
-  "+test=rearm_align", "+test=commit_again", "+test=reset_kly", "+test=reset_capture", "+test=read_release"]
+  "+test=rearm_align", "+test=commit_again", "+test=reset_kly", "+test=reset_capture", "+test=read_release",
+  "+test=apb_dsp_held"]

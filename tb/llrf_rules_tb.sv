@@ -183,6 +183,17 @@ module llrf_rules_tb;
   realtime evt_edge = 0.0;
   always @(posedge clk_evt) evt_edge = $realtime;
 
+  // Number the clk_apb edges, with edge a the first that samples rst_apb_n high
+  int apb_edge = 0;
+  int release_edge = 0;
+  int setup_edge = 0;
+  always @(posedge clk_apb) begin
+    apb_edge++;
+    if (rst_apb_n !== 1'b1) release_edge = -1;
+    else if (release_edge < 0) release_edge = apb_edge;
+    if (apb_psel && !apb_penable) setup_edge = apb_edge;
+  end
+
   // Time APB accesses on scan_clk in test mode
   logic apb_clock;
   assign apb_clock = test_mode ? scan_clk : clk_apb;
@@ -231,6 +242,9 @@ module llrf_rules_tb;
     probe_kly_q <= kly_q;
   end
 
+  // Wait states of the latest access
+  int access_waits = 0;
+
   // APB access with a byte strobe
   task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
                             output logic [31:0] read_data, output bit error, output bit done);
@@ -262,6 +276,7 @@ module llrf_rules_tb;
       waits++;
       if (waits >= 400) break;
     end
+    access_waits = waits;
     @(posedge apb_clock);
     #1.0;
     apb_psel = 0;
@@ -1220,6 +1235,173 @@ module llrf_rules_tb;
     check(served > 0 && refused > 0, $sformatf("the sweep did not cross the release, %0d served and %0d refused", served, refused));
   endtask
 
+  // Assert the APB and DSP resets for 120 ns or more, all together (0), rst_dsp_n first (1) or rst_apb_n first (2)
+  task automatic assert_resets(input int order);
+    #0.5;
+    if (order == 0) begin
+      rst_dsp_n = 0;
+      rst_evt_n = 0;
+      rst_apb_n = 0;
+      cycle = -100000;
+      #120.0;
+      @(negedge clk_evt);
+      rst_evt_n = 1;
+    end else if (order == 1) begin
+      rst_dsp_n = 0;
+      cycle = -100000;
+      #50.0;
+      rst_apb_n = 0;
+      #120.0;
+    end else begin
+      rst_apb_n = 0;
+      #50.0;
+      rst_dsp_n = 0;
+      cycle = -100000;
+      #120.0;
+    end
+  endtask
+
+  // Release rst_apb_n and start a COMMIT write or a STATUS read whose setup phase is sampled at edge a + k
+  task automatic access_after_release(input int k, input bit write, output logic [31:0] read_data, output bit error,
+                                      output bit done);
+    @(negedge clk_apb);
+    rst_apb_n = 1;
+    if (k > 1) begin
+      repeat (k - 1) @(posedge clk_apb);
+      #1.0;
+    end
+    apb_access(write, write ? A_COMMIT : A_STATUS, 32'h1, 4'hF, read_data, error, done);
+    check(setup_edge - release_edge == k, $sformatf("set-up: setup phase sampled at a+%0d, aimed at a+%0d",
+          setup_edge - release_edge, k));
+  endtask
+
+  // Judge an access that the APB side must refuse while clk_dsp is held in reset
+  // Accesses aimed at a+1 and a+2 start before the APB logic leaves reset and may wait, so their wait states are not judged.
+  task automatic expect_refused(input string what, input int k, input bit write, input logic [31:0] read_data, input bit error,
+                                input bit done, input logic [31:0] expected_commit);
+    logic [31:0] value;
+    int waits;
+    waits = access_waits;
+    value = 0;
+    if (write) apb_read(A_COMMIT, value);
+    $display("apb_dsp_held: %s, ready %b after %0d wait states, PSLVERR %b, data %h, COMMIT %h", what, done, waits, error,
+             read_data, value);
+    check(done, $sformatf("%s did not complete", what));
+    if (!done) return;
+    check(error, $sformatf("%s answered OKAY, PSLVERR expected while the APB side sees the clk_dsp domain in reset", what));
+    check(write || read_data == 0, $sformatf("%s returned data %h, data 0 expected with PSLVERR", what, read_data));
+    check(k < 3 || waits == 0, $sformatf("%s took %0d wait states, an access refused without being served in clk_dsp has none",
+          what, waits));
+    check(!write || value == expected_commit, $sformatf("COMMIT %h after %s, expected %h, a commit started in clk_dsp reset",
+          value, what, expected_commit));
+  endtask
+
+  // Accesses after rst_apb_n ends with rst_dsp_n held are refused, and rst_apb_n alone leaves service normal
+  task automatic run_apb_dsp_held();
+    string orders [3] = '{"all resets together", "rst_dsp_n first", "rst_apb_n first"};
+    string names [2] = '{"STATUS read", "COMMIT write"};
+    logic [31:0] read_data;
+    logic [31:0] value;
+    bit error;
+    bit done;
+    int order;
+    int boundary;
+    int previous;
+    int drive;
+    string what;
+    watchdog_ns = 6.0e4;
+    cav_i = -1000;
+    cav_q = 500;
+    power_up();
+
+    // Aim each access at edge a + k with rst_dsp_n held, changing the reset order every case
+    order = 0;
+    for (int k = 1; k <= 4; k++) begin
+      for (int write = 0; write <= 1; write++) begin
+        what = $sformatf("%s, %s at a+%0d", orders[order], names[write], k);
+        assert_resets(order);
+        access_after_release(k, 1'(write), read_data, error, done);
+        expect_refused(what, k, 1'(write), read_data, error, done, 32'h0);
+        release_dsp();
+        wait_cycle(0);
+        order = (order + 1) % 3;
+      end
+    end
+
+    // Hold a COMMIT write from its setup phase in reset through the release
+    assert_resets(0);
+    fork
+      apb_access(1, A_COMMIT, 32'h1, 4'hF, read_data, error, done);
+      begin
+        repeat (4) @(posedge clk_apb);
+        @(negedge clk_apb);
+        rst_apb_n = 1;
+      end
+    join
+    what = $sformatf("COMMIT write with setup at a-%0d held through the release", release_edge - setup_edge);
+    check(setup_edge < release_edge, $sformatf("set-up: setup phase sampled at a+%0d, aimed before edge a",
+          setup_edge - release_edge));
+    expect_refused(what, 0, 1, read_data, error, done, 32'h0);
+
+    // Stage a set that a refused commit could load
+    apb_write(A_KP, 32'h0000_0800);
+    apb_write(A_CONTROL, PI_ENABLE);
+    apb_read(A_COMMIT, value);
+    apb_access(1, A_COMMIT, 32'h1, 4'hF, read_data, error, done);
+    expect_refused("COMMIT write after the staged set", 0, 1, read_data, error, done, value);
+
+    // Release clk_dsp and wait one boundary for a load that must not come
+    release_dsp();
+    wait_cycle(TURN + 40);
+    apb_read(A_COMMIT, value);
+    $display("apb_dsp_held: COMMIT %h at cycle %0d after the release of rst_dsp_n", value, cycle);
+    check(value == 32'h0, $sformatf("COMMIT %h after the release of rst_dsp_n, 0 expected with every commit refused", value));
+
+    // Commit the staged set normally
+    commit(boundary);
+    wait_cycle(boundary + 10);
+    expect_span(12, boundary + 6, 0, 0, "shadows after the refused commits");
+    expect_drive(boundary + 7, 1000, -500, "first sample after the commit");
+    $display("apb_dsp_held: staged set loaded at boundary %0d", boundary);
+
+    // Reset the APB logic alone and aim the same accesses at edge a + k
+    drive = 1000;
+    for (int k = 1; k <= 4; k++) begin
+      for (int write = 0; write <= 1; write++) begin
+        what = $sformatf("rst_apb_n alone, %s at a+%0d", names[write], k);
+
+        // Stage a new kp and start early in a turn, so the commit loads at the next boundary
+        previous = drive;
+        if (write) begin
+          drive = 3000 - drive;
+          apb_write(A_KP, 32'(drive * 2048 / 1000));
+          while (position(cycle) < 60 || position(cycle) > 200) @(negedge clk_dsp);
+          boundary = TURN * (cycle / TURN + 1);
+        end
+        #0.5;
+        rst_apb_n = 0;
+        #120.0;
+        access_after_release(k, 1'(write), read_data, error, done);
+        $display("apb_dsp_held: %s, ready %b after %0d wait states, PSLVERR %b, data %h", what, done, access_waits, error,
+                 read_data);
+        check(done && !error, $sformatf("%s got ready %b and PSLVERR %b, OKAY expected with clk_dsp running", what, done, error));
+        check(!write || k < 3 || access_waits == 0, $sformatf("%s took %0d wait states, none expected", what, access_waits));
+        check(write || k < 3 || (access_waits >= 2 && access_waits <= 16), $sformatf("%s took %0d wait states, 2 to 16 expected",
+              what, access_waits));
+        if (!write) continue;
+
+        // Check that the commit loads at the boundary
+        apb_read(A_COMMIT, value);
+        check(value[2:0] == 3'b001, $sformatf("COMMIT %h after %s, pending expected", value, what));
+        poll_commit(boundary);
+        wait_cycle(boundary + 10);
+        expect_drive(boundary + 6, previous, -previous / 2, $sformatf("%s, last sample before the load", what));
+        expect_drive(boundary + 7, drive, -drive / 2, $sformatf("%s, first sample after the load", what));
+        $display("apb_dsp_held: %s, kp for drive %0d loaded at boundary %0d", what, drive, boundary);
+      end
+    end
+  endtask
+
   // Run selection
   initial begin
     #2.0;
@@ -1242,6 +1424,7 @@ module llrf_rules_tb;
       "reset_kly": run_reset_kly();
       "reset_capture": run_reset_capture();
       "read_release": run_read_release();
+      "apb_dsp_held": run_apb_dsp_held();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);
