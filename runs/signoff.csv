@@ -16,19 +16,19 @@ llrf,timed_endpoints,30062
 llrf,wire_length_um,3.36823e+06
 llrf-compact,bench_drive_per_kcycle,1000
 llrf-compact,bench_latency_cycles,9
-llrf-compact,cell_area_um2,929205
+llrf-compact,cell_area_um2,929074
 llrf-compact,core_area_um2,2.70476e+06
 llrf-compact,die_area_um2,2.83594e+06
-llrf-compact,excepted_endpoints,13615
+llrf-compact,excepted_endpoints,13601
 llrf-compact,exceptions,28
-llrf-compact,hold_slack_ns,0.063308
+llrf-compact,hold_slack_ns,0.063064
 llrf-compact,max_delays_ns,76.333
 llrf-compact,period_ns,8.333
-llrf-compact,power_mw,101.683
-llrf-compact,setup_slack_ns,0.237299
+llrf-compact,power_mw,101.903
+llrf-compact,setup_slack_ns,0.257934
 llrf-compact,synth_cells,114980
-llrf-compact,timed_endpoints,30050
-llrf-compact,wire_length_um,3.35224e+06
+llrf-compact,timed_endpoints,30035
+llrf-compact,wire_length_um,3.35367e+06
 llrf-mute,bench_drive_per_kcycle,1000
 llrf-mute,bench_latency_cycles,9
 llrf-mute,cell_area_um2,921405
