@@ -16,7 +16,7 @@ SIGNOFF_CONFIG := signoff/llrf$(if $(filter compact,$(OUTLINE)),_compact).toml
 SIGNOFF_NAME := llrf$(if $(filter compact,$(OUTLINE)),-compact)
 
 # Release
-# Main builds release 1.4 on the compact outline, and OUTLINE=base builds
+# Main builds release 1.5 on the compact outline, and OUTLINE=base builds
 # release 1.0. Release 1.3's drive mute ECO (eco/) runs at its own commit.
 RELEASE_CONFIG := $(SIGNOFF_CONFIG)
 RELEASE_NAME := $(SIGNOFF_NAME)

@@ -299,6 +299,16 @@ that gives the figure.
      - --
      - r30's
      - r30's
+   * - r32
+     - 552ad50 for the flow, aa14823 for sign-off, from an empty build folder; release run at 21f0aec
+     - ``make signoff`` of release 1.5 (flow, ECO, GDS, sign-off, own checks), then ``make signoff
+       RELEASE=1``; SIGNOFF PASS, 30 checks with the record at release
+     - +0.258 routed (``u_sum.s6_drive_q[6]``)
+     - 0.000
+     - +0.063 (fast, both modes), +0.147 (output ``drive_i[1]``)
+     - 0
+     - 0 (main rules)
+     - 929,074 (ECO, fill excluded)
 
 Records of the runs that decided something:
 
@@ -357,13 +367,16 @@ Records of the runs that decided something:
   used as buffers, and the ECO's stop on slew at a drive register.
 * `r30 and r31 <r30_rerun.rst>`_: release 1.4's flow again from an empty build folder with r28's record
   unchanged, and its sign-off with the rule bench's ``read_release``.
+* `r32 release 1.5 <r32_release.rst>`_: the foreign-reset copies without a reset of their own, laid out
+  by the unchanged flow from an empty build folder, its sign-off and release run, release 1.4 against
+  1.5, the pins that moved, the views and their sums.
 
 Generated files: ``signoff.csv`` is written by ``signoff run --record``, its ``llrf`` rows with
-``signoff/llrf.toml`` (run r12), its ``llrf-compact`` rows with ``signoff/llrf_compact.toml`` (run r28;
-run r23's are at commit 88e8779 and run r18's at commit 547a367) and its ``llrf-mute`` rows with
+``signoff/llrf.toml`` (run r12), its ``llrf-compact`` rows with ``signoff/llrf_compact.toml`` (run r32;
+run r28's are at commit a50931f, run r23's at commit 88e8779 and run r18's at commit 547a367) and its ``llrf-mute`` rows with
 release 1.3's configuration (run r26, whose sign-off failed), and sign-off's record check compares later
 runs with them. ``layout.png`` is drawn by ``make picture`` and ``routed.png`` by ``make routed-picture``,
-both from the r27 database. The ``*_excerpts.txt`` files are written by ``scripts/run_excerpts.py`` from
+both from the r32 database. The ``*_excerpts.txt`` files are written by ``scripts/run_excerpts.py`` from
 the sign-off folder and the log of ``make checks`` of their run, with the build folder's paths cut to the
 repository's, ``r26_models.txt`` by ``scripts/compare_models.py`` from the timing models of release 1.2
 and 1.3, and the ``*_power.txt`` files by ``scripts/power_report.py`` (``make power-report``) from their
