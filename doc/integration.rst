@@ -3,41 +3,42 @@ Verona-LLRF integration
 =========================
 
 Verona-LLRF is delivered as one flat hard block, ``llrf``, in IHP SG13G2. It contains 56,896 logic cells,
-4,933 flops (run r27) and six SRAM macros, and it runs its data path at 120 MHz on ``clk_dsp``. The
+4,933 flops (run r32) and six SRAM macros, and it runs its data path at 120 MHz on ``clk_dsp``. The
 chip places one block per RF station, between the IQ detector on the west side and the klystron DAC
 interface on the east side, with the system controller's APB4 and the timing receiver on the north
 side. This guide tells you what the block needs from the chip and what it leaves to the chip. What the
 block does at its ports is specified in the Verona-LLRF interface, and its internals in the Verona-LLRF
 design and plan.
 
-Figures in this guide name the run that measured them. Run r27 is release 1.4 (commit 58e50bd), the
-database that the views come from. It lays out release 1.4's RTL with the flow of release 1.2 in the
-compact outline, which the Makefile builds with ``OUTLINE=compact``, the default. The die, macros, pin
-edges and supply grid are those of release 1.2, and every figure of the layout was measured again on
-r27. The outline of release 1.0 stays selectable with ``OUTLINE=base``. Its figures are those of release
-1.0 (run r12, commit c17782e), as given in the run record r12 release 1.0, and it has not been laid out
-with the RTL of release 1.4.
+Figures in this guide name the run that measured them. Run r32 is release 1.5 (commit 552ad50), the
+database that the views come from. It lays out release 1.5's RTL with the unchanged flow of release 1.4
+in the compact outline, which the Makefile builds with ``OUTLINE=compact``, the default. The die,
+macros, pin edges and supply grid are those of release 1.2, and every figure of the layout was measured
+again on r32. The outline of release 1.0 stays selectable with ``OUTLINE=base``. Its figures are those of
+release 1.0 (run r12, commit c17782e), as given in the run record r12 release 1.0, and it has not been
+laid out with the RTL of any later release.
 
-Release 1.4
+Release 1.5
 ===========
 
-Release 1.4 is release 1.2 with the drive mute of the interface specification (section Drive mute) and
-five corrections of the RTL. The whole design was laid out again, run r27's sign-off passed, and so did
-the release run of run r28 on the same database. The chip sees these changes against release 1.2:
+Release 1.5 is release 1.4 with one change of the RTL, in the way each clock domain sees the resets of
+the other domains. The whole design was laid out again by release 1.4's flow, run r32's sign-off passed,
+and so did the release run on the same database. The chip sees these changes against release 1.4:
 
-* Function. With ``CONTROL[5]`` (``fault_mute``) set, the fault event that freezes the capture buffers
-  also mutes the drive, and ``STATUS[7]`` (``muted``) reports the mute. The controller must then restart
-  the loop as the interface specification describes. A ``COMMIT`` write starts a commit whatever its
-  byte strobes, and a staged write that ``rst_apb_n`` meets between its setup and access phases has no
-  effect. The polar amplitude integrator saturates instead of wrapping, turn markers before the first
-  alignment are ignored, and two feedforward updates of one entry that meet across a change of Lf both
-  count.
+* Function. After ``rst_apb_n`` ends while ``rst_dsp_n`` is still asserted, a ``COMMIT`` write or a read
+  of a readback register or ``CAPTURE`` gets PSLVERR from the first access that the slave takes, as the
+  interface specification says (section Errors). Release 1.4 could take such an access as if
+  ``clk_dsp`` ran. The block behaves as before while the other domain runs, and the interface, register
+  map and port list are unchanged.
 * Pins. The die, core, macros, the 52 TopMetal2 supply straps and the LEF obstructions are release
-  1.2's, and no pin changed edge, layer or size. The pin placer placed the pins again, however, and 114
-  of the 266 pins moved along their edges (table below). Route the chip's wires to release 1.4's LEF.
-* Models. The block has four flops more than release 1.2, so scan chains 5 and 7 are two flops longer.
-  Its clock tree and port paths are new, and the mean clock arrivals moved by up to 0.049 ns (section
-  Clocks). Take release 1.4's Liberty models, SPEF and SDC together with its LEF.
+  1.4's, and no pin changed edge, layer or size. The pin placer placed the pins again, however, and 116
+  of the 266 pins moved along their edges (table below). Route the chip's wires to release 1.5's LEF.
+* Models. The block has the flops and scan chains of release 1.4, but its clock tree and port paths were
+  built again. At the slow corner the setup times of the APB inputs moved by -0.79 to +0.89 ns, the
+  clock to output of the drive ports by -0.74 to +0.52 ns at 10 fF, and the setup and hold times of the
+  probe inputs by up to 0.13 ns. The mean clock arrivals moved by up to 0.049 ns (section Clocks). Every
+  port still meets its budget in sign-off. Take release 1.5's Liberty models, SPEF and SDC together with
+  its LEF.
 
 .. list-table::
    :header-rows: 1
@@ -50,9 +51,10 @@ the release run of run r28 on the same database. The chip sees these changes aga
      - Pins that stayed
    * - North
      - 113
-     - 108
-     - 241.92 (``apb_prdata[31]``)
-     - ``apb_paddr[1:0]``, ``apb_pprot[2:0]``
+     - 101
+     - 90.24 (``apb_pready``)
+     - ``apb_paddr[1:0]``, ``apb_pprot[2:0]``, ``apb_prdata[27]``, ``apb_pwdata[20]``,
+       ``apb_pwdata[23]``, ``apb_pwdata[27:26]``, ``evt_code[3]``, ``rst_apb_n``
    * - West
      - 97
      - 0
@@ -60,18 +62,20 @@ the release run of run r28 on the same database. The chip sees these changes aga
      - All
    * - East
      - 33
-     - 5
-     - 16.80 (``drive_i[10]``)
-     - All but ``drive_i[10]``, ``drive_i[12]``, ``drive_q[4]``, ``drive_q[5]`` and ``drive_valid``
+     - 14
+     - 19.32 (``drive_i[10]``)
+     - ``drive_i[0]``, ``drive_i[8:2]``, ``drive_i[11]``, ``drive_i[15:13]``, ``drive_q[1:0]``,
+       ``drive_q[8]``, ``drive_q[13:10]``
    * - South
      - 21
      - 1
-     - 214.08 (``test_si[0]``)
+     - 24.96 (``test_si[0]``)
      - All but ``test_si[0]``
 
-The table compares the pin centres of run r27 with a rebuild of release 1.2 (commit 88e8779) whose
-abstract is release 1.2's LEF byte for byte. Among the moved pins are the clock entries of ``clk_evt``
-and ``clk_apb``, which lie 47.04 and 45.12 um further west. ``VDD`` and ``VSS`` are the other two pins.
+The table compares the pin centres of run r32 with those of run r30, a rebuild of release 1.4 whose LEF
+is release 1.4's byte for byte. Eight of the 14 moved east pins moved by 2.52 um or less. Among the
+moved pins are the clock entries of ``clk_evt`` and ``clk_apb``, which lie 5.76 and 7.68 um further
+west. ``VDD`` and ``VSS`` are the other two pins.
 
 Outline
 =======
@@ -112,7 +116,7 @@ Every signal pin lies on the die edge, as a rectangle of 0.2 x 0.72 um on Metal2
 0.72 x 0.2 um on Metal3 (west and east). The segments are fixed by the macro positions. Within a segment
 the pin placer chooses each pin's place, so take the exact places from the LEF abstract of the drop. The
 probe and drive pins follow their registers, which the flow fixes at the west and east core edges before
-the pins are placed. The spans below are the pin centres of the r27 database.
+the pins are placed. The spans below are the pin centres of the r32 database.
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +127,7 @@ the pins are placed. The spans below are the pin centres of the r27 database.
      - Ports
      - Pins
      - Segment (um)
-     - Pins in run r27 (um)
+     - Pins in run r32 (um)
    * - North
      - Metal2
      - ``apb_paddr[15:0]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[31:0]``,
@@ -144,7 +148,7 @@ the pins are placed. The spans below are the pin centres of the r27 database.
      - ``drive_valid``, ``drive_i[15:0]``, ``drive_q[15:0]``
      - 33
      - y 18.9 to 434.7
-     - y 362.46 to 428.82
+     - y 371.7 to 429.66
    * - South
      - Metal2
      - ``clk_dsp``, ``rst_dsp_n``
@@ -158,13 +162,13 @@ the pins are placed. The spans below are the pin centres of the r27 database.
      - x 17.76 to 315.36
      - x 18.72 to 314.4
 
-In the r27 database each input drives one cell besides any antenna diode, a ``sg13g2_buf_1`` except on
+In the r32 database each input drives one cell besides any antenna diode, a ``sg13g2_buf_1`` except on
 the clocks and ``test_si[0]``. The functional clocks drive their root multiplexer (``sg13g2_mux2_2``),
 ``scan_clk`` drives a ``sg13g2_buf_16``, and ``test_si[0]`` drives a hold delay cell
 (``sg13g2_dlygate4sd3_1``) that the hold repair at global routing placed at the pin. ``apb_paddr[1:0]``
 and ``apb_pprot[2:0]`` are accepted and not read, so they have no load. Every output, ``drive_valid``
 included, is driven by a ``sg13g2_buf_1``. The drive registers and their port buffers sit next to the
-pins, so no ``drive_*`` port net is longer than 89 um (``drive_q[7]``, routed, run r27), and the ECO left
+pins, so no ``drive_*`` port net is longer than 89 um (``drive_q[6]``, routed, run r32), and the ECO left
 their drivers as placed.
 
 Supplies
@@ -200,8 +204,8 @@ IR analysis assumes this. It takes every one of the 52 straps as fed over x 18 t
 
 The specification allows a static drop of 3% per rail. The drops of the chip's grid and of the block
 add, so the limit is shared between them. The block's own share, from the strap ends to the worst cell,
-is given below for 101.68 mW on the bench's workload at the typical corner (1.20 V), about 85 mA per
-rail, as measured in run r27.
+is given below for 101.90 mW on the bench's workload at the typical corner (1.20 V), about 85 mA per
+rail, as measured in run r32.
 
 .. list-table::
    :header-rows: 1
@@ -212,13 +216,13 @@ rail, as measured in run r27.
      - Share of 1.2 V
      - Left for the chip within 3%
    * - ``VDD``
-     - 2.96 mV
-     - 0.246%
+     - 3.00 mV
+     - 0.250%
      - 2.75%
    * - ``VSS``
-     - 2.95 mV
-     - 0.246%
-     - 2.75%
+     - 2.94 mV
+     - 0.245%
+     - 2.76%
 
 Clocks
 ======
@@ -226,14 +230,14 @@ Clocks
 Each functional clock enters at its pin and passes a test multiplexer (``u_clk_dsp_mux``,
 ``u_clk_evt_mux``, ``u_clk_apb_mux``). The block's own clock tree starts at the multiplexer output.
 ``scan_clk`` reaches all three multiplexers and runs only in scan test. The wire from the pin to its
-multiplexer is 88 um long on ``clk_evt``, 412 um on ``clk_apb`` and 688 um on ``clk_dsp`` (run r27), and
+multiplexer is 219 um long on ``clk_evt``, 451 um on ``clk_apb`` and 708 um on ``clk_dsp`` (run r32), and
 the arrivals below include it.
 
 The table gives the mean arrival at the block's registers after the clock pin in the func mode, from
-sign-off's clock check of run r27. The mean is the reference edge of the port budgets. The means are
-up to 0.049 ns earlier than release 1.2's (``clk_dsp`` 2.124, 1.313 and 0.858 ns in run r23), so a chip
-that balanced its clocks to release 1.2 must balance them again to these figures or to release 1.4's
-views.
+sign-off's clock check of run r32. The mean is the reference edge of the port budgets. Against release
+1.4 the means of ``clk_dsp`` and ``clk_evt`` are up to 0.029 and 0.049 ns later and those of ``clk_apb``
+up to 0.021 ns earlier (run r27 at the slow corner: 2.075, 0.496 and 1.002 ns). A chip that balanced its
+clocks to release 1.4 must therefore balance them again to these figures or to release 1.5's views.
 
 .. list-table::
    :header-rows: 1
@@ -250,30 +254,30 @@ views.
      - South, x 1002.72 um
      - 8.333
      - 4,444
-     - 2.075
-     - 1.285
-     - 0.841
+     - 2.104
+     - 1.302
+     - 0.853
    * - ``clk_evt``
-     - North, x 821.28 um
+     - North, x 815.52 um
      - 8.0
      - 29
-     - 0.496
-     - 0.307
-     - 0.201
+     - 0.545
+     - 0.337
+     - 0.219
    * - ``clk_apb``
-     - North, x 820.32 um
+     - North, x 812.64 um
      - 20.0
      - 460
-     - 1.002
-     - 0.617
-     - 0.397
+     - 0.981
+     - 0.605
+     - 0.391
 
 The ``clk_dsp`` count leaves out the ten scheduled SRAM clock pins. The skew schedule check, which takes
-the midpoint of early and late arrival, reads a ``clk_dsp`` insertion delay of 2.168 ns and a skew of
-0.347 ns among the unscheduled registers on sign-off's extraction (run r27, the arrivals delivered in
+the midpoint of early and late arrival, reads a ``clk_dsp`` insertion delay of 2.239 ns and a skew of
+0.354 ns among the unscheduled registers on sign-off's extraction (run r32, the arrivals delivered in
 ``skew_arrivals.csv``), against the specification's 2.7 ns and 0.6 ns. The port registers lie within
-0.078 ns (``clk_dsp``), 0.003 ns (``clk_evt``) and 0.181 ns (``clk_apb``) of their clock's mean at the
-slow corner (run r27).
+0.102 ns (``clk_dsp``), 0.005 ns (``clk_evt``) and 0.178 ns (``clk_apb``) of their clock's mean at the
+slow corner (run r32).
 
 Balance each clock so that the block's registers and the chip registers that talk to them are clocked
 together. Your clock tree must therefore reach the block's clock pin earlier than those chip registers
@@ -296,20 +300,20 @@ mean ``clk_dsp`` arrival at the unscheduled registers.
    * - Offset
      - Clock pins
      - Plan
-     - Routed (run r27, sign-off's extraction)
+     - Routed (run r32, sign-off's extraction)
    * - S1
      - ``A_CLK`` and ``B_CLK`` of the four two-port macros
      - -0.8 ns
-     - -0.828 to -0.853 ns
+     - -0.877 to -0.896 ns
    * - S2
      - ``A_CLK`` of the two capture buffers
      - -0.8 ns
-     - -0.938 and -0.918 ns
+     - -0.861 and -0.876 ns
 
 The schedule never reaches the boundary. No SRAM pin connects to a port, no register group carries an
 offset, and every port register is on the balanced tree. The chip therefore sees one balanced arrival
 per clock, and the offsets need nothing from you. The offsets are tuned on the routed tree, where both
-the comb and the feedforward loop net to 0.000 ns (run r27), so the block's clock tree must stay as
+the comb and the feedforward loop net to 0.000 ns (run r32), so the block's clock tree must stay as
 delivered. The schedule (``constraints/skew_schedule.csv``) comes with the routed arrivals that
 ``make check-schedule`` read, as a record.
 
@@ -398,7 +402,7 @@ In functional use you tie ``test_mode`` and ``test_se`` low. ``test_so`` is then
 with ``test_mode`` at the end of each chain.
 
 Scan is full scan with eight chains, each inside one clock tree. ``scan_clk`` runs at 25 MHz. The
-lengths below are those of the r27 database, as the floorplan check traced them.
+lengths below are those of the r32 database, as the floorplan check traced them.
 
 .. list-table::
    :header-rows: 1
@@ -467,12 +471,12 @@ The block leaves these checks and layers to the chip:
 
 * Fill and density. The block has filler cells in its rows, but no metal or active fill is drawn, and
   the density rules were not run. Fill the block's area with the chip and run the density rules there.
-* The kit's extra DRC rules. Sign-off ran the kit's main rules (590 rules, 0 markers in run r27) and left
+* The kit's extra DRC rules. Sign-off ran the kit's main rules (590 rules, 0 markers in run r32) and left
   the extra rules out, as the kit's release does for designs of over 10,000 cells. Run them on the chip
   if your sign-off needs them.
 * Antenna across the boundary. The block's antenna check saw only the block's own wire to each input.
-  The flow's antenna repair placed a diode (``sg13g2_antennanp``) on 10 of the 189 input nets where that
-  wire needed it (run r27), and the other inputs have none. Check each net that crosses the boundary
+  The flow's antenna repair placed a diode (``sg13g2_antennanp``) on 12 of the 189 input nets where that
+  wire needed it (run r32), and the other inputs have none. Check each net that crosses the boundary
   with your wire included, and add diodes on the chip side where the ratio is broken.
 * The supply drop up to the strap ends, within your share of the limit.
 
@@ -481,8 +485,8 @@ Views
 
 ``make views OUTLINE=compact`` builds the views of the drop into ``build/compact/handoff/``, from the
 routed database after the ECO and a sign-off output folder, by default ``build/signoff/llrf-compact/``.
-Release 1.4's views were built from the database and the sign-off folder of run r27, and its run record
-(r27 release 1.4) lists each file's sha256.
+Release 1.5's views were built from the database of run r32 and the sign-off folder of its release run,
+and its run record (r32 release 1.5) lists each file's sha256.
 
 .. list-table::
    :header-rows: 1
@@ -543,12 +547,11 @@ The Liberty models keep one clock-to-output table for early and late arrival. Th
 select arcs of the three test clock multiplexers disabled (``constraints/llrf_func_model.sdc``):
 ``test_mode`` is held at 0 in mode ``func``, but the delay calculator still adds the select arc's output
 slew, from the slow ``test_mode`` net, to the late slew of each clock root. At the slow corner the
-select arcs add up to 14 ps to the late arrival at a ``clk_apb`` output (``apb_prdata[12]``, without
-derates, run r27), which a single table can't carry. The timing-model check, which times the block with
-the same additions, finds all 245 ports of every corner within 2.1 ps (run r27). Timed through the
-models, the late arrivals at the ``clk_apb`` outputs are therefore up to 14 ps earlier than in the
-block's sign-off, which keeps the pessimistic slew. These outputs have over 7.3 ns of setup slack (run
-r27).
+select arcs add 13 ps to the late arrival at every ``clk_apb`` output (without derates, run r32), which
+a single table can't carry. The timing-model check, which times the block with the same additions, finds
+all 245 ports of every corner within 2.2 ps (run r32). Timed through the models, the late arrivals at the
+``clk_apb`` outputs are therefore 13 ps earlier than in the block's sign-off, which keeps the pessimistic
+slew. These outputs have over 7.1 ns of setup slack (run r32).
 
 Check each file against the manifest when you take the drop. The run records in ``runs/`` belong to the
 drop and say which checks passed on the database that the views come from.

@@ -1397,13 +1397,15 @@ Arithmetic widths
    * - Decimators
      - A sum of 256 samples of 16 bits needs 24 bits.
 
-Layout of the drive mute
-------------------------
+Layout of releases 1.3 to 1.5
+-----------------------------
 
 Release 1.3 added the drive mute to release 1.2's routed database as a functional ECO, whose scripts stay
 in ``eco/`` and run at commit 6eaa5d2 (run r26, not signed off). Release 1.4 carries the drive mute in
 ``rtl/`` together with five mends of the RTL, and the flow of release 1.2 lays the whole design out again
-on the compact outline, so the pins are placed again and the abstract is release 1.4's own.
+on the compact outline, so the pins are placed again and the abstract is release 1.4's own. Release 1.5
+changes only the copies of the other domains' resets (section Resets). The same flow lays the whole
+design out once more, so the pins are placed again and release 1.5 has an abstract of its own as well.
 
 Measured figures
 ----------------
@@ -1412,7 +1414,8 @@ The figures below come from the runs named in the last column, which are recorde
 run table. Runs r04 to r08 lay out the RTL frozen at commit 07870c5, and runs r11 to r23 the RTL of
 commit 5be0325, which release 1.0 (run r12, 1.0 outline), release 1.1 (run r18, compact outline) and
 release 1.2 (run r23, compact outline with the tree sized to its loads) sign off. Run r18's placement and
-routing are those of run r13. Run r27 lays out release 1.4's RTL (commit 58e50bd) with release 1.2's flow.
+routing are those of run r13. Run r27 lays out release 1.4's RTL (commit 58e50bd) with release 1.2's flow,
+and run r32 lays out release 1.5's RTL (commit 552ad50) with the same flow.
 
 .. list-table::
    :header-rows: 1
@@ -1424,8 +1427,9 @@ routing are those of run r13. Run r27 lays out release 1.4's RTL (commit 58e50bd
      - Run
    * - Standard cells after synthesis
      - 31,000
-     - 50,310 at four taps, 56,085 at three taps at freeze, 56,285 in the release; release 1.4 56,896
-     - r01, r04, r12, r27
+     - 50,310 at four taps, 56,085 at three taps at freeze, 56,285 in the release; release 1.4 56,896;
+       release 1.5 56,896
+     - r01, r04, r12, r27, r32
    * - ``COMB_TAPS`` after trial synthesis
      - 4
      - 3
@@ -1433,46 +1437,50 @@ routing are those of run r13. Run r27 lays out release 1.4's RTL (commit 58e50bd
    * - Standard-cell area
      - 0.55 mm\ :sup:`2`
      - 0.765 mm\ :sup:`2` at freeze, 0.959 mm\ :sup:`2` routed; release 1.2 0.918 mm\ :sup:`2`; release
-       1.4 0.929 mm\ :sup:`2`
-     - r04, r12, r23, r27
+       1.4 0.929 mm\ :sup:`2`; release 1.5 0.929 mm\ :sup:`2`
+     - r04, r12, r23, r27, r32
    * - Die size
      - 2,008 x 1,350 um (core and 17.5 um margins)
      - 2,152.6 x 1,432.6 um; compact outline 2,062.5 x 1,375.0 um
      - r04, fixed from r10 on; r13
    * - Utilization at the floorplan
      - 56%, compact outline 61.5%
-     - 56.48% at freeze, 56.35% for the released RTL, 61.52% in the compact outline; release 1.4 62.00%
-     - r04, r11, r13, r27
+     - 56.48% at freeze, 56.35% for the released RTL, 61.52% in the compact outline; release 1.4 62.00%;
+       release 1.5 62.00%
+     - r04, r11, r13, r27, r32
    * - Placed worst setup slack, slow corner
      - above -0.42 ns
      - -0.108 ns legalized, +0.061 ns repaired at freeze. Released RTL: -0.326 ns legalized, +0.001 ns
        repaired. Compact outline: -0.774 ns legalized, +0.006 ns repaired; with the probe registers at
        their pins -0.355 ns legalized, -0.010 ns repaired. Release 1.4: -0.023 ns legalized, +0.076 ns
-       repaired
-     - r04, r11, r13, r23, r27
+       repaired. Release 1.5: +0.033 ns legalized, no setup repair, +0.022 ns after the hold repair
+     - r04, r11, r13, r23, r27, r32
    * - Hold-buffer share of standard-cell area
      - below 8%
      - 0.54% (315 delay cells); compact outline 0.54% (318); release 1.2 0.61% (341); release 1.4 0.57%
-       (325)
-     - r12, r18, r23, r27
+       (325); release 1.5 0.57% (323)
+     - r12, r18, r23, r27, r32
    * - ``clk_dsp`` insertion delay, skew
      - 2.7 ns, 0.6 ns at most
      - 2.320 ns, 0.227 ns (routed); compact outline 2.382 ns, 0.265 ns; release 1.2 2.190 ns, 0.375 ns (2.275 ns, 0.409 ns on
-       sign-off's extraction); release 1.4 2.106 ns, 0.340 ns (2.168 ns, 0.347 ns)
-     - r12, r18, r23, r27
+       sign-off's extraction); release 1.4 2.106 ns, 0.340 ns (2.168 ns, 0.347 ns); release 1.5 2.160 ns,
+       0.333 ns (2.239 ns, 0.354 ns)
+     - r12, r18, r23, r27, r32
    * - Routed offsets S1, S2
      - -0.8 ns
      - S1 -0.829 to -0.839 ns, S2 -0.795 and -0.806 ns; compact outline S1 -0.830 to -0.839 ns, S2
        -0.806 and -0.819 ns; release 1.2 S1 -0.801 to -0.818 ns, S2 -0.908 and -0.898 ns (S1 -0.833
        to -0.851 ns, S2 -0.940 and -0.930 ns on sign-off's extraction); release 1.4 S1 -0.799 to -0.820
-       ns, S2 -0.907 and -0.888 ns (S1 -0.828 to -0.853 ns, S2 -0.938 and -0.918 ns)
-     - r12, r18, r23, r27
+       ns, S2 -0.907 and -0.888 ns (S1 -0.828 to -0.853 ns, S2 -0.938 and -0.918 ns); release 1.5 S1
+       -0.842 to -0.859 ns, S2 -0.828 and -0.841 ns (S1 -0.877 to -0.896 ns, S2 -0.861 and -0.876 ns)
+     - r12, r18, r23, r27, r32
    * - Static drop, VDD and VSS
      - below 3%
      - 0.325% on VDD, 0.317% on VSS; compact outline 0.313% and 0.311%; release 1.2 0.241% and 0.242%;
-       release 1.4 0.246% and 0.246%
-     - r12, r18, r23, r27
+       release 1.4 0.246% and 0.246%; release 1.5 0.250% and 0.245%
+     - r12, r18, r23, r27, r32
    * - Power on the workload, typical corner
      - 103.3 mW budget for release 1.2, 111.0 mW goal
-     - 120.4 mW, compact outline 120.5 mW; release 1.2 101.33 mW; release 1.4 101.68 mW
-     - r12, r18, r23, r27
+     - 120.4 mW, compact outline 120.5 mW; release 1.2 101.33 mW; release 1.4 101.68 mW;
+       release 1.5 101.90 mW
+     - r12, r18, r23, r27, r32

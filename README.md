@@ -225,8 +225,8 @@ database, and r18 is commit c807c76, r23 commit 0b5b600, r27 commit 58e50bd and 
 - The timing models carry no OCV derate, cover mode `func` only, and cannot carry the block's
   latency-free `set_max_delay` bounds (resets, `test_si`, crossings). They are written with the test
   clock multiplexers' select arcs disabled, since `test_mode` is held low in `func`; the block's own
-  sign-off keeps those arcs, whose slew makes its late `clk_apb` paths up to 11 ps longer at the slow
-  corner (integration guide, section Views).
+  sign-off keeps those arcs, whose slew makes the late arrival at every `clk_apb` output 13 ps later at
+  the slow corner without derates (run r32; integration guide, section Views).
 - The planned size of 32,000 cells is corrected by the first synthesis, as run r01 explains. The locked
   limits give `cells = 64000`, so the size check allows 96,000 cells and does not hold the design to the
   requirements' estimate.
