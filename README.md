@@ -38,7 +38,7 @@ rebuilds from commit 24636b8, which holds release 1.4's record.
 
 Release 1.5 is release 1.4 with one RTL mend. Each domain sees the other domains' resets through a
 two-stage copy of their level (`apb_sees_dsp_reset`, `evt_sees_dsp_reset`, `dsp_sees_apb_reset`,
-`dsp_sees_evt_reset`). The copies now have no reset of their own and follow the other domain's level also
+`dsp_sees_evt_reset`). The copies have no reset of their own and follow the other domain's level also
 while their own domain is in reset (plan, section Resets). With `rst_dsp_n` held, the APB slave therefore
 answers a `COMMIT` write or a readback with PSLVERR from its first access after `rst_apb_n` ends, as the
 interface specification's Errors table requires. The rule bench's run `apb_dsp_held` fails on release
